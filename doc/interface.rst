@@ -1,0 +1,348 @@
+Capricorn-LDS interface
+=======================
+
+Capricorn-LDS sits between the frame-buffer reader and the DMD formatter. It
+sees the frame twice: once as a statistics tap while the frame is written to
+memory, and once as the pixel stream read back for display. It compensates the
+read-back pixels for the backlight field that its own zone powers produce, and
+sends those zone powers to the laser driver. This document gives everything
+that can be observed at the ports and registers. The arithmetic behind the
+outputs is in the specification, section "Arithmetic".
+
+All times are in cycles of the named clock. A transfer on a valid/ready port
+happens on a rising edge of `core_clk` where both valid and ready are high.
+
+Ports
+-----
+
+Every input is captured by a flip-flop with no logic in front of it, and every
+output comes straight from a flip-flop. There is no combinational path from any
+input to any output.
+
+Clocks, resets and test (south edge):
+
+=================  =====  =====  ==================================================
+port               dir    width  function
+=================  =====  =====  ==================================================
+core_clk           in     1      core clock, 1.4 GHz (714 ps)
+fabric_clk         in     1      AHB-Lite clock, 400 MHz, asynchronous to core_clk
+core_rst_n         in     1      core domain reset, active low, asynchronous
+fabric_rst_n       in     1      fabric domain reset, active low, asynchronous
+test_mode          in     1      1 in every scan mode; bypasses the reset
+                                 synchronizers
+scan_en            in     1      scan shift enable; also the clock gates' test enable
+scan_in            in     17     scan chain inputs; bits 15:0 on core_clk, bit 16 on
+                                 fabric_clk
+scan_out           out    17     scan chain outputs, as scan_in
+=================  =====  =====  ==================================================
+
+Statistics tap (west edge, upper half), on `core_clk`:
+
+=================  =====  =====  ==================================================
+port               dir    width  function
+=================  =====  =====  ==================================================
+stat_valid         in     1      beat valid
+stat_ready         out    1      beat accepted when high with stat_valid
+stat_data          in     144    four pixels, pixel 0 (leftmost) in [35:0]
+stat_sof           in     1      first beat of a frame
+stat_eol           in     1      last beat of a line
+stat_sub           in     1      subframe of the beat (0 or 1)
+stat_frame         in     2      frame index, as the frame-buffer writer numbers
+                                 its buffers
+=================  =====  =====  ==================================================
+
+Pixel input from the frame-buffer reader (west edge, lower half), on
+`core_clk`: `pix_in_valid`, `pix_in_ready` (out), `pix_in_data[143:0]`,
+`pix_in_sof`, `pix_in_eol`, `pix_in_sub`, `pix_in_frame[1:0]`, with the same
+meanings as the tap.
+
+Pixel output to the DMD formatter (east edge, lower half), on `core_clk`:
+`pix_out_valid` (out), `pix_out_ready` (in), `pix_out_data[143:0]`,
+`pix_out_sof`, `pix_out_eol`, `pix_out_sub`, `pix_out_frame[1:0]` (all out).
+Each output beat carries the sof, eol, sub and frame of its input beat.
+
+Laser-driver link (north edge, east part), on `core_clk`:
+
+=================  =====  =====  ==================================================
+port               dir    width  function
+=================  =====  =====  ==================================================
+laser_valid        out    1      word valid
+laser_ready        in     1      word accepted when high with laser_valid
+laser_data         out    64     four zone power slots of 16 bits, zone raster order
+laser_last         out    1      last word of a frame's set
+=================  =====  =====  ==================================================
+
+AHB-Lite subordinate (north edge, east part), on `fabric_clk`:
+
+=================  =====  =====  ==================================================
+port               dir    width  function
+=================  =====  =====  ==================================================
+ahb_hsel           in     1      subordinate select
+ahb_haddr          in     16     byte address within the block
+ahb_htrans         in     2      transfer type; NONSEQ and SEQ start a transfer
+ahb_hwrite         in     1      write when high
+ahb_hsize          in     3      must be 3'b010 (word); other sizes get ERROR
+ahb_hburst         in     3      not used; every beat is handled alone
+ahb_hprot          in     4      not used
+ahb_hwdata         in     32     write data
+ahb_hready         in     1      previous transfer done on the bus
+ahb_hreadyout      out    1      this subordinate's ready
+ahb_hresp          out    1      0 OKAY, 1 ERROR (two-cycle response)
+ahb_hrdata         out    32     read data
+=================  =====  =====  ==================================================
+
+Every port except the clocks is driven by a BUFx4 and loads 5 fF. In the
+functional mode the budgets are 285 ps (`pix_in_*`), 355 ps (`stat_*`),
+320 ps (`pix_out_*`), 390 ps (`laser_*`) and 1.25 ns (`ahb_*`), counted from
+the mean clock arrival at the port registers. In scan shift every port has
+2.0 ns at 10 ns.
+
+Streams and frames
+------------------
+
+A frame is two subframes of W x H pixels each, subframe 0 first, each in raster
+order, four pixels to a beat. Width W is 128 to 3840 in steps of 128 and height
+H is 16 to 2160 in steps of 16, both from the frame's configuration. A frame
+therefore has W x H / 2 beats. A pixel is 36 bits with R in [35:24], G in
+[23:12] and B in [11:0].
+
+- `sof` is high on the first beat of a frame (subframe 0, line 0, pixel 0) and
+  low on every other beat. `eol` is high on the last beat of each line. `sub`
+  is the subframe of the beat. `frame` is the same on every beat of a frame.
+- The block positions every beat by counting from the last sof with its own
+  configuration. `eol` and `sub` are compared with the count, and a mismatch
+  is counted in `EVENTS.FORMAT` but changes nothing else.
+- A frame ends after W x H / 2 beats, or at an earlier sof, which starts the
+  next frame. Beats after the end and before the next sof are taken and
+  dropped (counted in `EVENTS.DROPPED`).
+- After a core reset, each input port takes and drops beats until the first
+  sof.
+
+Statistics tap
+~~~~~~~~~~~~~~
+
+The tap takes one beat per cycle at full rate. `stat_ready` is low only:
+
+- from one cycle before the core domain enters reset until it leaves it;
+- on a sof beat while the buffers of the frame two tap frames back are still
+  owned (see "Frame ownership" in the specification): a slow pixel output or
+  laser link pushes back to the tap, and no buffer is overwritten.
+
+A tap frame that ends before its W x H / 2 beats (early sof) is incomplete. It
+is counted in `EVENTS.INCOMPLETE`, not solved, and its frame index gets no
+field.
+
+Pixel stream
+~~~~~~~~~~~~
+
+The pixel input takes one beat per cycle when `LANES` is 4, and one beat every
+two cycles when `LANES` is 2 or 3. At the sof beat of a pixel frame with index
+k the block decides, once, how the frame is passed:
+
+=============================================  ===================================
+state at the sof beat                           outcome
+=============================================  ===================================
+field of index k built                          frame compensated with that field
+solve or field build of a complete tap frame    sof beat held (`pix_in_ready`
+with index k pending or running                 low) until the field is built
+no complete tap frame with index k in flight    frame passed at unity gain,
+                                                `EVENTS.UNITY` counted
+=============================================  ===================================
+
+A pixel sof whose index is that of a newer tap frame than the one whose field
+is built ends the older frame's pass as skipped (`EVENTS.SKIPPED`), so that its
+buffers are freed and the newer frame's field can be built. A sof that ends a
+pass early ends it in the same way. Unity gain passes every pixel unchanged. A frame passed at unity takes its size from the committed set at its
+sof beat; every other frame from its own tap frame's set.
+
+Each output beat appears in the same order as the input beats. Pixel in to
+pixel out is at most 32 `core_clk` cycles when `pix_out_ready` is high (the
+bench measures it as `pixel_latency`). `pix_out_ready` low stalls the pass; no
+beat is lost or repeated.
+
+Laser link
+~~~~~~~~~~
+
+After the solve of frame N the link sends the zone powers of both subframes:
+256 words, subframe 0 first, each subframe's 512 zones in raster order, four
+zones to a word with zone 4i in [15:0]. `laser_last` is high on the 256th word.
+Each 16-bit slot holds:
+
+========  ========================================
+bits      content
+========  ========================================
+[11:0]    zone power
+[13:12]   frame index of the tap frame it was solved from
+[14]      subframe
+[15]      0
+========  ========================================
+
+The driver applies a set when the pixel frame with the same index is shown. An
+incomplete tap frame sends no set. Sets leave in tap frame order.
+
+Registers
+---------
+
+The registers are on `fabric_clk`, behind the AHB-Lite port. Only word accesses
+are legal. A transfer with `hsize` other than word, to an address outside the
+map, a write to a read-only register, or a write whose value is outside the
+register's range gets an ERROR response and changes nothing. Reads of
+write-only registers return 0.
+
+Configuration registers are staged: a write changes the staged value, and a
+write to `COMMIT` makes the staged set the committed set. Reads return the
+staged value.
+
+=======  ============  ====  ===========  ===========================================
+offset   name          type  reset        fields
+=======  ============  ====  ===========  ===========================================
+0x000    ID            RO    0x4C445301   block identification
+0x004    FRAME_SIZE    RW    0x0870_0F00  [11:0] width W, [27:16] height H
+0x008    SOLVE         RW    0x0000_4008  [3:0] iterations (1 to 15), [15:8] step
+0x00C    ZONE_LIMIT    RW    0x0000_0FFF  [11:0] per-zone power limit
+0x010    TOTAL_LIMIT   RW    0x003F_FC00  [21:0] limit of the sum of all 1,024
+                                          zone powers of a frame
+0x014    FIELD_NORM    RW    0x0000_1000  [15:0] field value of unity gain
+0x018    COMMIT        WO    -            any write commits the staged set
+0x01C    KERNEL_CTRL   RW    0            [0] OPEN, [1] COMMIT (write 1);
+                                          read: [0] open requested, [1] granted
+0x020    STATE         RO    -            see below
+0x024    EVENTS        RO    0            four 8-bit saturating counts, see below
+0x028    EVENTS2       RO    0            [7:0] DROPPED, [15:8] FORMAT
+0x1000-  KERNEL        WO    -            kernel samples, see "Kernel load"
+0x1FFC
+=======  ============  ====  ===========  ===========================================
+
+Ranges: width 128 to 3840 in steps of 128, height 16 to 2160 in steps of 16,
+iterations 1 to 15. Every other field takes any value. A write of
+`FRAME_SIZE` or `SOLVE` outside these ranges gets ERROR.
+
+`STATE` (read from a snapshot of the core domain, at most 16 fabric cycles
+old):
+
+======  =========================================================
+bits    content
+======  =========================================================
+[0]     core domain in reset
+[1]     kernel load granted
+[3:2]   frame index of the last complete tap frame
+[5:4]   frame index of the last solved frame
+[7:6]   frame index of the field in the field banks
+[8]     field banks hold a built field
+======  =========================================================
+
+`EVENTS` counts, each saturating at 255 and cleared by a core reset:
+[7:0] INCOMPLETE tap frames, [15:8] UNITY pixel frames, [23:16] SKIPPED pixel
+frames, [31:24] kernel writes REJECTED.
+
+Configuration capture
+~~~~~~~~~~~~~~~~~~~~~
+
+The core keeps a copy of the committed set. A `COMMIT` write waits
+(`hreadyout` low) while a transfer of the previous set to the core is still in
+progress, a few fabric cycles at most, then completes with OKAY. The new set
+applies to every tap frame whose first beat is accepted 4 or more fabric cycles
+after the `COMMIT` data phase ends, and never to a frame whose first beat came
+before that data phase ended. Between the two, either set may apply. Each frame
+keeps the set it started with through its solve, field build, link and pass.
+
+Kernel load
+~~~~~~~~~~~
+
+Each subframe has one kernel of 32 x 32 unsigned 16-bit samples. Word k of the
+`KERNEL` window (byte offset 0x1000 + 4k, k from 0 to 1023) holds samples of
+subframe s = k / 512, sample row r = (k mod 512) / 16 and sample columns
+c = 2 (k mod 16) and c + 1, with column c in [15:0].
+
+A kernel load is bracketed by `KERNEL_CTRL.OPEN` and `KERNEL_CTRL.COMMIT`:
+
+1. Software writes `KERNEL_CTRL.OPEN`. The core grants the load at the first
+   cycle where no solve or field build runs, no complete tap frame waits for
+   its solve, and no frame has been solved without its field being built.
+   Software polls `KERNEL_CTRL` bit 1.
+2. While the load is granted no solve starts, so every frame is solved and
+   built with one kernel. Tap frames are still collected, and their solves
+   wait for the commit.
+3. Each `KERNEL` write waits (`hreadyout` low) for the core's answer, at most
+   16 fabric cycles. It is written and answered OKAY while the load is granted
+   and the core is out of reset. Otherwise it is answered ERROR, changes
+   nothing and is counted in `EVENTS.REJECTED`.
+4. `KERNEL_CTRL.COMMIT` ends the load. The next solve uses the new kernels.
+
+A core reset ends a granted load; writes after it get ERROR until software opens
+a new load.
+
+Reads of the `KERNEL` window return 0. Kernels are not reset; they must be
+loaded after power-up.
+
+Resets
+------
+
+Each domain has its own asynchronous, active-low reset pin. Each pin passes a
+three-stage synchronizer that both asserts and releases on its own clock. Every
+flip-flop takes the synchronized reset synchronously, and only control state is
+reset. In `test_mode` the synchronizer is bypassed and the pin drives the reset
+directly.
+
+===================  ====================  ==========================================
+reset                minimum low time      effect of this reset alone
+===================  ====================  ==========================================
+core_rst_n           16 core_clk cycles    Tap, pixel and link state, frame slots,
+                     (with both clocks     sequencer and event counts cleared; any
+                     running)              granted kernel load ended; field banks
+                                           marked empty. `stat_ready` and
+                                           `pix_in_ready` fall one cycle before the
+                                           internal reset takes effect;
+                                           `pix_out_valid` and `laser_valid` fall
+                                           with it. The core asks the fabric for
+                                           the committed set when it leaves reset.
+fabric_rst_n         8 fabric_clk cycles   Registers to their reset values, which
+                     (with both clocks     become the committed set and are sent to
+                     running)              the core. A transfer in progress on the
+                                           bus is abandoned. The core keeps running
+                                           its frames.
+===================  ====================  ==========================================
+
+The minimum lengths cover the three synchronizer stages, one edge at every
+gated flip-flop (clock gates are open during reset), and the other domain's
+synchronizers seeing the reset. When both resets are asserted, their order is
+free.
+
+- During a reset of its domain no port accepts a transfer. The AHB port
+  ignores every transfer while `fabric_rst_n` is low, with `hreadyout` high.
+- A transfer between the domains that a reset of one side interrupts ends, at
+  worst, in one repeated identical transfer. A kernel write answered OKAY is
+  always in the kernel memory. A kernel write in flight at a core reset is
+  answered ERROR.
+- The first cycle after a reset ends takes a transfer normally on every port.
+
+Where requests meet
+-------------------
+
+=============================================  ===========================================
+requests                                        outcome
+=============================================  ===========================================
+`COMMIT` write and a tap sof near it            set by the capture window above
+two `COMMIT` writes before a tap sof            the later one applies
+kernel write and a solve start                  cannot meet: no solve starts while a load
+                                                is granted, and writes outside a granted
+                                                load get ERROR
+`KERNEL_CTRL.OPEN` and a tap frame ending       grant waits for that frame's solve and
+                                                field build; the tap frame is not held
+solve and field build on the MAC slices and     never together: a solve starts only after
+kernel memories                                 the previous frame's field build is done
+collector's last statistics write and the       the solve starts after that write
+solve's first read of the same buffer
+field builder and link on the power buffer      field builder first, the link takes the
+                                                free cycles; both complete
+tap sof of frame N+2 and pass N still running   tap held until pass N ends
+pixel sof of a newer frame and an older built   older pass ends as skipped
+field whose pass has not started
+core reset and a kernel write in flight         ERROR; the write may or may not be in the
+                                                kernel memory, and a retry writes the same
+                                                word again
+fabric reset and a kernel write in flight       the write may or may not land; the bus
+                                                transfer is abandoned
+any reset and a configuration transfer          the core ends with the committed set of
+                                                the fabric as it stands after the reset
+=============================================  ===========================================

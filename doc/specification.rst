@@ -1,0 +1,274 @@
+Capricorn-LDS specification
+===========================
+
+Capricorn-LDS is the local-dimming solver of a laser pixel-shift projector
+controller. Each input frame is shown as two diagonally shifted subframes of up
+to 3840 x 2160 pixels. While a frame is written to memory, the block collects
+the peak and mean of each of the 512 laser zones (32 x 16) of each subframe.
+After the frame it solves the zone powers of both subframes jointly, builds a
+backlight field from them, and compensates every pixel for that field as the
+frame is read back. The zone powers go to the laser driver.
+
+The block is one flat level, `capricorn_lds`, on ASAP7, with a 1.4 GHz core
+clock (`core_clk`) and a 400 MHz AHB-Lite clock (`fabric_clk`). Ports,
+registers and reset behaviour are in the interface document. This document
+gives the function exactly enough for a bit-exact model, the frame timeline,
+the memories, and the physical plan.
+
+Parameter
+---------
+
+`LANES` is the number of compensation lanes, a parameter of the top with
+default 4. Values 2, 3 and 4 build. With 4 lanes the pass takes one beat of
+four pixels per cycle, 5.6 Gpixel/s, enough for a 240 Hz input (2 x 3840 x
+2160 x 240 = 3.98 Gpixel/s, 2.84 pixels per cycle). With 2 or 3 lanes a beat
+takes two cycles, 2.8 Gpixel/s, which holds the part to 120 Hz. Three lanes
+bring no rate over two, because a beat of four pixels is never split across
+cycles in another way.
+
+Arithmetic
+----------
+
+All values are unsigned integers unless marked signed. `>>` on a signed value
+is an arithmetic shift (rounding towards minus infinity). `clamp(x, lo, hi)`
+limits x to the closed range. W and H are the frame's width and height from
+its configuration.
+
+Statistics
+~~~~~~~~~~
+
+For each pixel, v = max(R, G, B). The zone of pixel (x, y) of a subframe is
+zx = x / Zw and zy = y / Zh, with Zw = W / 32 (a multiple of 4, so a beat never
+straddles two zones) and Zh = H / 16. Zone z = 32 zy + zx.
+
+For each zone and subframe:
+
+- peak = the largest v (12 bits);
+- sum = the sum of v (at most 16,200 x 4095, 26 bits);
+- mean = (sum x R) >> 26, with R = floor(2^26 / (Zw x Zh)) computed once per
+  frame. The mean never exceeds 4095.
+
+Targets and start
+~~~~~~~~~~~~~~~~~
+
+t = (peak + mean + 1) >> 1 for every zone (12 bits). The solve starts from
+p = min(t, ZONE_LIMIT).
+
+Solve
+~~~~~
+
+Kernel sample k_s[r][c] (r, c from 0 to 31) is subframe s's kernel. The zone
+coupling uses 25 taps per subframe, for zone offsets dx, dy from -2 to 2:
+
+    c_s(dx, dy) = k_s[16 + 7 dy][16 + 6 dx]
+
+(zone pitch at 4K is 6 samples across and 6.75 down; 7 is the nearest whole
+step, and 14 the nearest to 13.5). A zone outside the 32 x 16 grid contributes
+0. One iteration, for both subframes with their own taps, is:
+
+1. Residual, for every zone z = (zx, zy):
+
+       a_z = sum over dx, dy of c(dx, dy) x p[zx - dx, zy - dy]
+       r_z = clamp((a_z >> 16) - t_z, -32768, 32767)        (16-bit signed)
+
+2. Gradient and step, for every zone:
+
+       b_z = sum over dx, dy of c(dx, dy) x r[zx + dx, zy + dy]   (signed)
+       g_z = b_z >> 16                                             (signed)
+       p_z = clamp(p_z - ((STEP x g_z) >> 8), 0, ZONE_LIMIT)
+
+   Step 2 uses only r, so p is updated for all zones from the residuals of
+   step 1 (a Jacobi update).
+
+3. Total limit, over both subframes together:
+
+       T = sum of p over the 1,024 zones of both subframes
+       if T > TOTAL_LIMIT:
+           q = floor(TOTAL_LIMIT x 2^16 / T)                (16 bits, q < 2^16)
+           p_z = (p_z x q) >> 16 for every zone of both subframes
+
+The solve runs `SOLVE.iterations` iterations. The final p of each subframe is
+the frame's zone power (12 bits).
+
+Field
+~~~~~
+
+The field of each subframe is 96 x 54 points of 16 bits, one for each 40 x 40
+pixel cell, at pixel (40 fx + 20, 40 fy + 20). The field is always 96 x 54;
+points outside a smaller frame are built and not used.
+
+Each zone adds its power times its kernel into the field. The zone's centre
+is at cx = Zw zx + Zw / 2 and, doubled to stay whole, cy2 = 2 Zh zy + Zh. The
+kernel sample nearest a field point is taken, so a zone adds to 16 x 16 points:
+
+    qx  = (cx + 10) / 20             qy  = (cy2 + 20) / 40
+    fx0 = ceil((qx - 17) / 2)        fy0 = ceil((qy - 17) / 2)
+    sc0 = 2 fx0 + 17 - qx            sr0 = 2 fy0 + 17 - qy      (0 or 1)
+
+For i and j from 0 to 15 the point (fx0 + i, fy0 + j), if it lies within
+0..95 and 0..53, becomes
+
+    f = min(65535, f + ((p x k_s[sr0 + 2 j][sc0 + 2 i]) >> 12))
+
+Points start at 0 for every frame. Zones are added in raster order (zone 0
+first), and within a zone row j = 0 first. Because every step only adds and
+saturates at the top, the order does not change the result.
+
+Compensation
+~~~~~~~~~~~~
+
+For pixel (x, y) of subframe s, with f the field of that subframe:
+
+- Horizontal: u = x - 20. If u < 0 then fx = 0 and wx = 0. Otherwise fx = u / 40
+  and wx = WT[u mod 40], where WT[i] = (64 i + 20) / 40 (0 to 62). If fx >= 95
+  then fx = 95 and wx = 0. fx1 = min(fx + 1, 95).
+- Vertical, in the same way with v = y - 20, fy, wy, the limit 53 in place of
+  95, and fy1 = min(fy + 1, 53).
+- Interpolation:
+
+      h0 = f[fy][fx] (64 - wx) + f[fy][fx1] wx
+      h1 = f[fy1][fx] (64 - wx) + f[fy1][fx1] wx
+      L  = (h0 (64 - wy) + h1 wy + 2048) >> 12              (16 bits)
+
+- Reciprocal: if L = 0 the gain is G = 65535. Otherwise e is the position of
+  the leading one of L (0 to 15) and m = L << (15 - e), so 2^15 <= m < 2^16.
+  With i = m[14:9]:
+
+      y0  = RT[i], RT[i] = (2^31 / (2^15 + 512 i + 256) + 1) >> 1
+      d   = 2^31 - m x y0
+      y1  = (y0 x (d >> 15)) >> 15
+      G   = min(65535, (FIELD_NORM x y1) >> (3 + e))
+
+  G has 12 fraction bits, so 4096 is unity.
+- Output: each of R, G and B becomes min(4095, (C x G + 2048) >> 12).
+
+A pixel frame without a field uses G = 4096, which passes every pixel
+unchanged.
+
+The reference model in model/ implements exactly these steps.
+
+Frame timeline
+--------------
+
+Frames are numbered N in tap order. Frame N owns slot N mod 2: its
+configuration copy, its statistics buffers and its power buffers. The field
+banks hold the field of one frame at a time.
+
+============  ==================================  ===========================  =========================
+phase         starts when                         reads                        writes
+============  ==================================  ===========================  =========================
+collect       first tap beat of frame N           tap, committed set           statistics [slot],
+                                                                               configuration [slot]
+solve         collector's last statistics write   statistics [slot], kernel    power [slot], statistics
+              of a complete frame N, field build  taps, configuration [slot]   [slot] (targets and
+              N-1 done, no kernel load granted                                 residuals)
+link          solve N done, link N-1 done         power [slot]                 laser port
+field build   solve N done, pass N-1 ended        power [slot], kernels,       field banks
+                                                  configuration [slot]
+pass          pixel sof with N's index and        field banks, pixel input,    pixel output
+              field N built                       configuration [slot]
+============  ==================================  ===========================  =========================
+
+Frame ownership
+~~~~~~~~~~~~~~~
+
+- A slot is owned by frame N from its first tap beat until its pass has ended
+  and its link is done. Only then can frame N+2 start: the tap holds the sof
+  of frame N+2 until slot N mod 2 is free.
+- An incomplete tap frame frees its slot at once. Its solve, link and field
+  build count as done, and a pixel frame with its index passes at unity gain.
+- A pass ends at its last beat, at an early pixel sof, or as skipped when a
+  pixel sof arrives with the index of a newer frame.
+- Solve N waits for field build N-1, so the solver and the field builder never
+  share the MAC slices or the kernel memories.
+- The field builder has priority on the power buffer; the link reads it in the
+  free cycles.
+
+Schedules
+~~~~~~~~~
+
+The solve and the field build run fixed schedules whose length depends only on
+the iteration count: every zone and every kernel sample is processed. At 8
+iterations:
+
+=============  ===========================================================  =========
+step           work                                                         cycles
+=============  ===========================================================  =========
+targets        512 zones per subframe, both slices at once                  600
+iterations     8 x 2 passes x 512 zones x 25 taps / 16 MACs                 12,800
+total limit    per iteration one sum, one division, one scale pass          2,400
+field build    2 subframes x 512 zones x 16 rows x 2 cycles                 32,800
+fill, drain    pipelines and memory latency                                 1,500
+total                                                                       about 50,000
+=============  ===========================================================  =========
+
+The requirement is at most 100,000 cycles from the last tap beat to the field
+built, which the bench measures as `solve_cycles`.
+
+Memories
+--------
+
+Every memory is single-port, 64 or 256 bits wide, behind a wrapper that
+registers its inputs and its read data beside the macro. Read data appears
+three cycles after the request is presented to the wrapper. The wrappers gate
+the macro's clock with the request.
+
+============================  ==============  ========================================
+memory                        macro           content
+============================  ==============  ========================================
+kernel, subframe s, copy c    fakeram7_64x256  word w: sample row w / 2, columns
+(4)                                            16 (w mod 2) to 16 (w mod 2) + 15,
+                                               column n of the word in [16n+15:16n].
+                                               Both copies hold the same kernel; a row
+                                               is read whole as word 2r from copy 0 and
+                                               2r + 1 from copy 1.
+power, slot b, subframe s     fakeram7_128x64  word w: zones 4w to 4w + 3 in 16-bit
+(4)                                            slots, zone 4w in [15:0], power in
+                                               [11:0] of a slot
+statistics, slot b,           fakeram_256x64   word w: zones 2w and 2w + 1 in 32-bit
+subframe s (4)                                 halves, zone 2w in [31:0]. After
+                                               collection a half holds peak [11:0] and
+                                               mean [23:12]; during the solve, target
+                                               [11:0] and residual [31:16]
+field, row group g, bank k    fakeram_256x64   field point (fx, fy) of subframe s in
+(12)                                           group g = fy mod 2, bank
+                                               k = (fx / 4) mod 6, word
+                                               (27 s + fy / 2) x 4 + fx / 24, bits
+                                               [16 (fx mod 4) + 15 : 16 (fx mod 4)]
+============================  ==============  ========================================
+
+A window of 24 consecutive points of one field row is one word from each of
+the six banks of its group. The field fetch reads a row pair (one row from
+each group) once per window, plus the first word of the next window, so that
+it holds 25 points of each row.
+
+Clocks, resets and modes
+------------------------
+
+=============  =============  ==========================  ===========================
+clock          port           period                      notes
+=============  =============  ==========================  ===========================
+core_clk       core_clk       714 ps func, 10 ns shift    setup uncertainty 21 ps,
+                                                          hold 8 ps, 5% OCV
+fabric_clk     fabric_clk     2.5 ns func, 10 ns shift    75 ps uncertainty,
+                                                          asynchronous to core_clk
+=============  =============  ==========================  ===========================
+
+- Modes `func` and `shift`. Shift runs both clocks at 100 MHz from their own
+  pins with `scan_en` = 1 and `test_mode` = 1.
+- Each reset pin passes a three-stage synchronizer on its own clock that
+  asserts and releases synchronously. The ready outputs take the second stage,
+  so they fall one cycle before the logic enters reset. The logic takes the
+  third stage as a synchronous reset. Only control state is reset.
+- Every functional clock gate is open while its domain is in reset, so that
+  the gated flip-flops see the reset.
+- The crossings are the configuration transfer (four-phase request and
+  acknowledge levels through two-stage synchronizers, data held stable), the
+  state snapshot in the other direction, and kernel writes with the core's
+  accept or reject.
+- Full scan: every flip-flop except the reset synchronizers' is a scan
+  flip-flop. 16 chains on `core_clk` and one on `fabric_clk` (bit 16). No chain
+  mixes clocks.
+- Clock gating: every memory clock, the MAC slices, the field fetch windows
+  and the lanes are behind `lds_clock_gate` (ICGx1). Its test enable is
+  `scan_en`.
