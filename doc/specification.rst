@@ -87,7 +87,8 @@ step, and 14 the nearest to 13.5). A zone outside the 32 x 16 grid contributes
            q = floor(TOTAL_LIMIT x 2^16 / T)                (16 bits, q < 2^16)
            p_z = (p_z x q) >> 16 for every zone of both subframes
 
-The solve runs `SOLVE.iterations` iterations. The final p of each subframe is
+The solve runs `SOLVE.iterations` iterations. The total limit is applied at
+the end of each iteration only, never to the start powers. The final p of each subframe is
 the frame's zone power (12 bits).
 
 Field
@@ -105,12 +106,16 @@ kernel sample nearest a field point is taken, so a zone adds to 16 x 16 points:
     fx0 = ceil((qx - 17) / 2)        fy0 = ceil((qy - 17) / 2)
     sc0 = 2 fx0 + 17 - qx            sr0 = 2 fy0 + 17 - qy      (0 or 1)
 
+The ceiling is the true one for negative values too (fx0 = -8 for qx = 1).
+
 For i and j from 0 to 15 the point (fx0 + i, fy0 + j), if it lies within
 0..95 and 0..53, becomes
 
-    f = min(65535, f + ((p x k_s[sr0 + 2 j][sc0 + 2 i]) >> 12))
+    f = min(65535, f + ((p x k_s[sr0 + 2 j][sc0 + 2 i]) >> 16))
 
-Points start at 0 for every frame. Zones are added in raster order (zone 0
+The shift is the solve's, so a field point is on the scale of the zone powers
+and of `FIELD_NORM` (4096 is about full light). Points start at 0 for every
+frame. Zones are added in raster order (zone 0
 first), and within a zone row j = 0 first. Because every step only adds and
 saturates at the top, the order does not change the result.
 
@@ -272,3 +277,154 @@ fabric_clk     fabric_clk     2.5 ns func, 10 ns shift    75 ps uncertainty,
 - Clock gating: every memory clock, the MAC slices, the field fetch windows
   and the lanes are behind `lds_clock_gate` (ICGx1). Its test enable is
   `scan_en`.
+
+Units
+-----
+
+===================  ====================  =====================================================
+unit                 module                function
+===================  ====================  =====================================================
+statistics           `lds_stats`           tap port, zone peak and sum of one zone row, means,
+                                           writes the statistics buffers
+MAC slices (2)       `lds_mac_slice`       16 lanes of 17 x 16 signed products into 40-bit
+                                           accumulators, one slice per subframe
+zone solver          `lds_solver`          targets, iterations, total limit
+field builder        `lds_field_builder`   clears and builds the field banks
+compute              `lds_compute`         the two slices, the solver and the field builder
+sequencer            `lds_sequencer`       frame slots, phase starts, kernel load grant, events
+field fetch          `lds_field_fetch`     25-point windows of a row pair, point select
+compensation lanes   `lds_lane` x LANES    interpolation, reciprocal, gain, round and clamp
+pixel gearbox        `lds_pixel_in`,       pixel port skid buffers, beat position, lanes
+                     `lds_pixel_out`       feed and output packing
+pass                 `lds_pass`            the pixel path
+laser link           `lds_laser_link`      zone powers to the laser driver
+registers            `lds_regs`            AHB-Lite subordinate on `fabric_clk`
+crossings            `lds_cfg_cdc`,        committed set and state, kernel writes
+                     `lds_kernel_cdc`
+wrappers             `lds_sram_*`,         every memory, clock gate and synchronizer
+                     `lds_clock_gate`,
+                     `lds_sync`,
+                     `lds_reset_sync`
+===================  ====================  =====================================================
+
+The SRAMs simulate on the project's own models in sram/ (plain overwrite,
+whole-word writes). The kit's model of fakeram_256x64 ORs each write into the
+old word, and its fakeram7 models have no behaviour, so neither can check the
+solver's residual rewrites or the field's read-modify-write.
+
+Compensation lane pipeline
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The pixel latency limit is 32 cycles, set by the formatter's line timing. The
+lane plans about 20 stages: input register, cell and weights, point select,
+horizontal interpolation (2), vertical interpolation (2), normalization,
+table, Newton product (2), Newton correction (2), gain (2), colour products
+(2), round and clamp, output register. The gearboxes and skid buffers add
+about 4. Every multiplier has two stages.
+
+Floorplan
+---------
+
+The core is sized from 62% utilization, counting standard cells and macros
+over the core area, at an aspect ratio of 1.4:1. The macros take 18,905 um2:
+
+==================  =====  ================  ==========
+macro               count  size (um)         area (um2)
+==================  =====  ================  ==========
+fakeram7_64x256     4      33.25 x 46.80     6,224
+fakeram7_128x64     4      16.72 x 21.60     1,445
+fakeram_256x64      16     16.72 x 42.00     11,236
+==================  =====  ================  ==========
+
+With the plan's estimate of 13,200 um2 of standard cells the core is about
+270 x 192 um. The flow derives the real size from the synthesized area.
+
+Every macro has its signal pins on one side edge, on M4. The macros therefore
+stand in facing pairs, mirrored (MY) on the left of a pin channel and
+unrotated (R0) on the right, and are never turned by 90 degrees. M5 to M7
+stay free over them.
+
+=============  ===========  ===========  ===================================================
+region         x (um)       y (um)       contents
+=============  ===========  ===========  ===================================================
+kernel row     0 to 195     145 to 192   K0, K1 around MAC slice 0; K2, K3 around MAC
+                                         slice 1
+power, regs    195 to 270   145 to 192   P0 to P3 as two facing pairs, registers, crossings
+                                         and laser link under the AHB and laser pins
+middle         0 to 270     92 to 145    S0 to S3 as two facing pairs with the statistics
+                                         collector by the tap pins; solver, field builder
+                                         and sequencer
+field banks    4 to 266     50 to 92     F0 to F11 as six facing pairs with pin channels of
+                                         about 10 um; even row group west, odd group east
+pass           0 to 270     0 to 50      pixel input west, field fetch under the banks,
+                                         lanes 0 to 3 west to east, pixel output east
+=============  ===========  ===========  ===================================================
+
+The pixels move west to east along the lanes, and the field comes down from
+the bank row into them. The channels between the field banks hold only the
+memories' pin registers and hold buffers: 276 scan flip-flops, the buffers and
+taps need 180 to 210 um2 against about 420 um2 in a 10 um channel.
+
+Pins: `stat_*` on the west edge upper half, `pix_in_*` west lower half,
+`pix_out_*` east lower half, `ahb_*` and `laser_*` north east part, clocks,
+resets, scan and test south, with `core_clk` at the middle of the south edge
+and `fabric_clk` south-east.
+
+Clock tree
+----------
+
+`core_clk` enters at the middle of the south edge. The trunk runs straight
+north over the bank row, where M5 to M7 are free and the 42 um crossing needs
+no buffer, and branches near the die centre. The farthest sink, the north-west
+kernel corner, is then about 300 um of trunk away. With LVT or SLVT tree cells
+and M5 wire values we expect 290 to 320 ps of insertion there at SS; RVT would
+use up the 380 ps limit.
+
+- Insertion delay is at most 380 ps at SS for every core register and memory
+  clock pin, the figure the reader and the formatter are built to.
+- The port registers on the three edges lie within 30 ps of their mean arrival
+  (the sign-off limit for ASAP7).
+- The memory clock pins (25 fF each) are taken off before the tree. Each gets
+  its own BUFx12f after its clock gate, placed at the pin and hung at the depth
+  of its I/O registers' leaves, so that its slew stays within the macro's
+  limits and its arrival matches its registers (no extra hold padding).
+- `fabric_clk` enters at the south-east and runs up the east side to the
+  registers.
+
+Power grid and IR drop
+----------------------
+
+One supply pair, VDD and VSS. The package places a VDD bump and a VSS bump
+every 50 um each way, VSS offset by 25 um, and these are the only feeds.
+
+- M1 and M2 rails, M5 straps tied to the macros' M4 supply pins, M6 and M7
+  lower straps, and M8 and M9 for power only. Signals route on M1 to M7.
+- The limit is 3% per rail at 1.25 times the peak workload's power. Static
+  drop scales with current, so at the workload's own power the limit is
+  3% / 1.25 = 2.4%, 16.8 mV at 0.7 V. We plan 8 mV in M8 and M9, 5 mV in M6
+  and M7 and 3.8 mV from M5 to the rails.
+- The lower straps take at most 15% of the M6 and M7 tracks over the pass band
+  and the bank channels, where the field buses and the lanes route. M8 and M9
+  carry nothing else, so each rail takes about 40% of each of them, and each
+  bump is given to sign-off as source points across its pad.
+- SRAM power for IR: 4 mW for a macro accessed every cycle and 0.3 mW idle.
+  During the pass the field banks and, because the next tap streams, the
+  statistics banks count as busy.
+- Peak workload: the pixel pass at full rate on an image that alternates full
+  scale and zero pixel by pixel, every lane busy, the next frame's tap
+  streaming. The solve and field build are measured too, and the grid is sized
+  for the larger.
+- First estimate: about 150 mW on 0.053 mm2, nearly 3 W/mm2. IR drop is a main
+  risk of this block.
+
+Risks
+-----
+
+- The field banks and the lanes: peak current, the field buses in the bank
+  channels on M6 and M7, and the grid's straps all meet in one place.
+- Port-register skew across three edges within 30 ps, with insertion held to
+  380 ps.
+- SRAM clock-to-output of 218 ps, plus a 10% derate because the macros have
+  only a typical view, inside a 714 ps period. Every memory output is
+  registered beside the macro.
+- IR drop at nearly 3 W/mm2 fed from bumps alone.

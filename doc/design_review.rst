@@ -1,0 +1,171 @@
+Design review
+=============
+
+The plan was reviewed twice before the RTL by reviewers who had only the
+requirements and the plan. Each finding below is a case that fails in the plan
+as it was written, with the fix now in the specification and the bench run,
+assertion or flow report that covers it. Bench runs are named as in
+tb/README.rst.
+
+First review
+------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 8 40 30 16
+
+   * - id
+     - severity
+     - failing case
+     - fix
+     - covered by
+   * - L1
+     - serious
+     - Back-to-back tap frames or a stalled pixel output let solve N+2 overwrite
+       the power buffer that pass N still needs, and a stalled laser link lets
+       collect N+2 overwrite unsolved statistics.
+     - A slot belongs to its frame from the first tap beat until the pass and
+       the link are done; the tap holds the sof of frame N+2 until then.
+     - bench test=backpressure; ownership assertions in the top
+   * - L2, O1
+     - serious
+     - A configuration write taken at the first tap beat of frame N+1 changes
+       pass N halfway down the picture, and two writes straddling that beat
+       give a frame a size that matches neither.
+     - Registers are committed as a set; every phase of a frame uses the copy
+       taken at its first tap beat; the capture window is specified in fabric
+       cycles.
+     - bench test=config
+   * - L3
+     - serious
+     - After a core reset alone the pixel and tap streams lose their pairing,
+       and a tap frame one line short shifts every later frame.
+     - A 2-bit frame index on the tap and the pixel input; frames pair by
+       index; a frame without a field passes at unity gain; a short tap frame
+       is flagged and not solved; ports drop beats until the first sof.
+     - bench test=core_reset
+   * - L4
+     - serious
+     - Toggle handshakes interrupted by a reset of one side lose a kernel write
+       that was answered OKAY, or hold the bus for the whole reset.
+     - Four-phase level handshakes; kernel writes rejected while the core is in
+       reset; the core asks for the committed set when it leaves reset.
+     - bench test=cdc_reset
+   * - L5, B4
+     - serious
+     - The fabric accepts a kernel write on a stale view of the core, which then
+       meets the solver's reads, or gives solve N and field N different
+       kernels.
+     - The core accepts or rejects every kernel write, the data phase waits for
+       the answer, and kernels change only inside a granted kernel load (see R5).
+     - bench test=kernel
+   * - L6
+     - minor
+     - A registered ready stays high in the cycle where reset is asserted, and
+       a beat is taken on the edge where the control state is cleared.
+     - The ready registers take the reset synchronizer's second stage and fall
+       one cycle before the logic enters reset (see R3).
+     - bench test=core_reset
+   * - L7, O4
+     - minor
+     - The collector's last statistics writes meet the solve's first reads of
+       the same single-port memory.
+     - The solve starts after the collector's last statistics write.
+     - assertion in the top: one requester per memory and cycle
+   * - L8
+     - minor
+     - Registers without ranges: a width of 3880 overflows the field banks, a
+       small width divides by zero, zero iterations is undefined.
+     - Width 128 to 3840 step 128, height 16 to 2160 step 16, iterations 1 to
+       15; other values get ERROR.
+     - bench test=registers
+   * - O2
+     - minor
+     - A kernel sample of 0xFFFF read as a signed 16-bit operand is -1.
+     - MAC operands are 17 x 16 signed with kernel samples zero-extended.
+     - bench test=registers (kernel peak 0xFFFF, one zone at full power)
+   * - O3
+     - minor
+     - The kit's SRAM models OR writes into the old word or have no behaviour,
+       so read-modify-write simulates wrongly.
+     - Own SRAM models with plain overwrite, named as the macros' models in the
+       sign-off configuration.
+     - every bench run (field read-modify-write and residual rewrite)
+   * - B1
+     - serious
+     - Pin channels of 6 um between the field banks cannot hold the pin
+       registers, windows and hold buffers.
+     - Bank row from x 4 to 266 with 10 um channels; windows and point select
+       in the field fetch under the banks.
+     - placed channel utilization and overflow in runs/
+   * - B2
+     - serious
+     - A trunk through the east gap puts the far kernel corner 548 um from the
+       clock pin, over the 380 ps insertion limit.
+     - Trunk straight north over the bank row, branching near the centre; LVT
+       or SLVT tree cells.
+     - insertion report after the clock tree (not run yet)
+   * - B3
+     - serious
+     - A bare ICGx1 driving a 25 fF SRAM clock pin gives 290 to 360 ps of slew
+       at SS and doubles the hold padding.
+     - A BUFx12f after each memory clock gate at the pin, at its registers'
+       leaf depth.
+     - clock slew report at the memory pins (not run yet)
+
+Second review
+-------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 8 40 30 16
+
+   * - id
+     - severity
+     - failing case
+     - fix
+     - covered by
+   * - R1
+     - serious
+     - The reader skips a pixel frame whose field is built: the newer frame's
+       build waits for a pass that never comes, and the tap stalls for good.
+       A short tap frame that is never shown does the same through its solve.
+     - A pixel sof with a newer frame's index ends the older pass as skipped;
+       an incomplete tap frame counts as solved, built and linked.
+     - bench test=skip
+   * - R2
+     - serious
+     - With short frames, solve N+1 is ready while field build N runs, and both
+       drive the MAC slices and kernel memories.
+     - Solve N waits for field build N-1.
+     - bench test=backpressure (back-to-back short frames)
+   * - R3
+     - serious
+     - An asynchronously asserted reset drops the ready outputs at any point of
+       a cycle and can upset the reader's flops; the internal synchronous
+       reset then reaches flops on different edges.
+     - The reset synchronizers assert and release on their clock; the ready
+       registers fall from the second stage one cycle before the logic enters
+       reset from the third.
+     - bench test=core_reset
+   * - R4
+     - serious
+     - A clock gate that is closed during reset keeps its flops from seeing the
+       synchronous reset, so stale valid bits leave as extra beats.
+     - Every functional clock gate is open while its domain is in reset; the
+       minimum reset length covers the gate.
+     - bench test=random_start
+   * - R5
+     - serious
+     - A kernel load of 1,024 writes straddles the end of a tap frame; the
+       solve starts between two writes and uses half of each kernel.
+     - A kernel load is opened and committed; it is granted only when no solve
+       or field build runs or waits, and no solve starts while it is granted.
+     - bench test=kernel
+   * - R6
+     - minor
+     - The link sends powers without a frame index, so the laser driver cannot
+       tell which pixel frame they belong to.
+     - Every link slot carries the frame index and the subframe; the driver
+       applies a set when that frame is shown.
+     - bench test=skip
