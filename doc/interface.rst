@@ -91,6 +91,11 @@ ahb_hresp          out    1      0 OKAY, 1 ERROR (two-cycle response)
 ahb_hrdata         out    32     read data
 =================  =====  =====  ==================================================
 
+The AHB-Lite address-phase select (`ahb_hsel`, `ahb_htrans[1]` and
+`ahb_hready`) passes one AND gate before the flip-flops that start a transfer,
+because HREADYOUT must be low in the first data-phase cycle of a transfer that
+waits. It is the only input with logic in front of its flip-flops.
+
 Every port except the clocks is driven by a BUFx4 and loads 5 fF. In the
 functional mode the budgets are 285 ps (`pix_in_*`), 355 ps (`stat_*`),
 320 ps (`pix_out_*`), 390 ps (`laser_*`) and 1.25 ns (`ahb_*`), counted from
@@ -269,6 +274,11 @@ A kernel load is bracketed by `KERNEL_CTRL.OPEN` and `KERNEL_CTRL.COMMIT`:
    nothing and is counted in `EVENTS.REJECTED`.
 4. `KERNEL_CTRL.COMMIT` ends the load. The next solve uses the new kernels.
 
+A write with both bits set commits. `KERNEL_CTRL` bit 1 reads the grant as
+synchronized into the fabric domain, so it can read 1 for a few cycles after
+COMMIT. An OPEN written while the core is in reset is kept and starts a new
+load once the core leaves reset.
+
 A core reset ends a granted load; writes after it get ERROR until software opens
 a new load.
 
@@ -295,7 +305,9 @@ core_rst_n           16 core_clk cycles    Tap, pixel and link state, frame slot
                                            internal reset takes effect;
                                            `pix_out_valid` and `laser_valid` fall
                                            with it. The core asks the fabric for
-                                           the committed set when it leaves reset.
+                                           the committed set when it leaves reset;
+                                           until it arrives, its copy of the set
+                                           is the one it held before the reset.
 fabric_rst_n         8 fabric_clk cycles   Registers to their reset values, which
                      (with both clocks     become the committed set and are sent to
                      running)              the core. A transfer in progress on the
@@ -314,7 +326,12 @@ free.
   worst, in one repeated identical transfer. A kernel write answered OKAY is
   always in the kernel memory. A kernel write in flight at a core reset is
   answered ERROR.
-- The first cycle after a reset ends takes a transfer normally on every port.
+- A reset ends when its synchronizer releases, three cycles of its clock
+  after the pin rises. The first cycle after that takes a transfer normally
+  on every port. A transfer offered earlier is ignored (AHB) or not accepted
+  (ready low).
+- While `fabric_rst_n` is low the core's copy of the committed set takes the
+  reset values, so the two domains agree on it after any reset.
 
 Where requests meet
 -------------------
