@@ -1,0 +1,484 @@
+// Pixel input port, frame decision and beat positions feeding the compensation lanes.
+module lds_pixel_in
+  import lds_pkg::*;
+#(
+  parameter int LANES  = 4,
+  parameter int SETTLE = 16
+) (
+  input  logic                 clk,
+  input  logic                 rst,
+  input  logic                 rst_early,
+  input  logic                 scan_en,
+
+  // PIXEL INPUT PORT
+  input  logic                 pix_in_valid,
+  output logic                 pix_in_ready,
+  input  logic [143:0]         pix_in_data,
+  input  logic                 pix_in_sof,
+  input  logic                 pix_in_eol,
+  input  logic                 pix_in_sub,
+  input  logic [1:0]           pix_in_frame,
+
+  // SEQUENCER
+  output logic                 pass_sof_request,
+  output logic [1:0]           pass_sof_frame,
+  input  logic                 pass_sof_grant,
+  input  logic                 pass_unity,
+  input  logic [9:0]           grant_beats,    // W / 4
+  input  logic [11:0]          grant_height,
+  input  logic [15:0]          grant_norm,
+  input  logic [1:0]           pass_frame,
+  output logic                 pass_done,
+  output logic                 pass_dropped,
+  output logic                 pass_format_error,
+
+  // FIELD FETCH
+  output logic                 frame_start,
+  output logic                 frame_stop,
+  input  logic                 fetch_idle,
+  output logic                 window_take,
+  input  logic                 window_ready,
+
+  // LANE FEED
+  input  logic                 advance,
+  output logic [LANES-1:0]     feed_valid,     // per lane
+  output logic [LANES*36-1:0]  feed_pixel,
+  output logic [LANES*6-1:0]   feed_weight_x,
+  output logic [4:0]           feed_column,
+  output logic                 feed_clamp,
+  output logic [5:0]           feed_weight_y,
+  output logic                 feed_context,
+  output logic                 feed_phase,     // second half of a beat, fewer than four lanes
+  output logic                 feed_sof,
+  output logic                 feed_eol,
+  output logic                 feed_sub,
+  output logic [1:0]           feed_frame,
+  output logic [1:0][15:0]     context_norm,
+  output logic [1:0]           context_unity
+);
+
+  localparam int BEAT_BITS = 149;     // {frame, sub, eol, sof, data}
+
+  // WEIGHT TABLE
+  // Offsets run from 0 to 39; the table is padded to 64 so that every index reads a value.
+  function automatic logic [5:0] cell_weight(input int offset);
+    return (offset < 40) ? 6'((64 * offset + 20) / 40) : 6'd0;
+  endfunction
+
+  logic [5:0] weight_table [64];
+
+  for (genvar i = 0; i < 64; i++) begin : gen_weight
+    assign weight_table[i] = cell_weight(i);
+  end
+
+  // PORT REGISTERS
+  logic                 in_valid;
+  logic [BEAT_BITS-1:0] in_beat;
+  logic                 ready_sent;     // pix_in_ready of the previous cycle
+  logic                 arrived;
+
+  always_ff @(posedge clk) begin
+    in_valid <= pix_in_valid;
+    in_beat <= {pix_in_frame, pix_in_sub, pix_in_eol, pix_in_sof, pix_in_data};
+  end
+
+  assign arrived = in_valid & ready_sent;
+
+  // SKID BUFFER
+  // A beat that the head cannot take goes into the skid buffer. Ready is
+  // registered, so it allows for the beat in the port register and the one
+  // that the present ready may still bring.
+  logic [BEAT_BITS-1:0] skid_beat [2];
+  logic [1:0]           skid_count;
+  logic                 skid_read;
+  logic                 skid_write;
+  logic                 skid_push;
+  logic                 skid_pop;
+  logic [1:0]           skid_count_next;
+  logic                 head_valid;
+  logic [BEAT_BITS-1:0] head_beat;
+  logic                 head_take;
+
+  assign head_valid = (skid_count != 2'd0) | arrived;
+  assign head_beat = (skid_count != 2'd0) ? skid_beat[skid_read] : in_beat;
+  assign skid_push = arrived & ((skid_count != 2'd0) | ~head_take);
+  assign skid_pop = head_take & (skid_count != 2'd0);
+  assign skid_count_next = skid_count + {1'b0, skid_push} - {1'b0, skid_pop};
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      skid_count <= '0;
+      skid_read <= 1'b0;
+      skid_write <= 1'b0;
+    end else begin
+      skid_count <= skid_count_next;
+      if (skid_pop) begin
+        skid_read <= ~skid_read;
+      end
+      if (skid_push) begin
+        skid_write <= ~skid_write;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (skid_push) begin
+      skid_beat[skid_write] <= in_beat;
+    end
+  end
+
+  // With fewer than four lanes a beat takes two cycles, so ready is high at most
+  // every other cycle and beats do not queue up in front of the lanes.
+  logic ready_next;
+
+  if (LANES == 4) begin : gen_ready_full
+    assign ready_next = (skid_count_next == 2'd0) | ((skid_count_next == 2'd1) & ~pix_in_ready);
+  end else begin : gen_ready_half
+    assign ready_next = (skid_count_next == 2'd0) & ~pix_in_ready;
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst_early) begin
+      pix_in_ready <= 1'b0;
+    end else begin
+      pix_in_ready <= ready_next;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      ready_sent <= 1'b0;
+    end else begin
+      ready_sent <= pix_in_ready;
+    end
+  end
+
+  logic [143:0] head_data;
+  logic         head_sof;
+  logic         head_eol;
+  logic         head_sub;
+  logic [1:0]   head_frame;
+
+  assign {head_frame, head_sub, head_eol, head_sof, head_data} = head_beat;
+
+  // FRAME STATE
+  typedef enum logic [1:0] {
+    IDLE,       // dropping beats until a sof
+    REQUEST,    // sof held until the sequencer decides
+    ACTIVE,
+    FLUSH       // frame ended, waiting for the field reads to finish
+  } state_t;
+
+  state_t      state;
+  logic        started;         // the sof beat has been issued
+  logic        count_drops;     // drops after a frame end are events
+  logic        frame_unity;
+  logic [9:0]  last_beat;       // W / 4 - 1
+  logic [11:0] last_line;       // H - 1
+  logic [4:0]  settle_count [2]; // advances since the last frame of each context ended
+  logic        settled;
+  logic        context_select;
+
+  assign settled = settle_count[~context_select] == 5'(SETTLE);
+
+  // BEAT POSITION
+  logic        position_sub;
+  logic [11:0] position_line;
+  logic [9:0]  position_beat;
+  logic [3:0]  column_phase;    // ((x - 20) mod 40) / 4
+  logic        column_before;   // x < 20
+  logic [6:0]  column_cell;     // fx
+  logic [4:0]  column_index;    // fx mod 24
+  logic        column_start;    // first beat of a window
+  logic [5:0]  row_phase;       // (y - 20) mod 40
+  logic        row_before;      // y < 20
+  logic [5:0]  row_cell;        // fy, held at 53
+  logic        line_end;
+  logic        frame_end;
+
+  assign line_end = position_beat == last_beat;
+  assign frame_end = line_end & (position_line == last_line) & position_sub;
+
+  // BEAT DECISIONS
+  logic rest_valid;     // second half of a beat waiting for the lanes
+  logic drop_beat;
+  logic early_end;
+  logic issue_beat;
+
+  assign drop_beat = (state == IDLE) & head_valid & ~head_sof;
+  assign early_end = (state == ACTIVE) & head_valid & head_sof & started;
+  assign issue_beat = (state == ACTIVE) & head_valid & ~(head_sof & started) & advance & ~rest_valid
+                    & (~column_start | frame_unity | window_ready);
+  assign head_take = drop_beat | issue_beat;
+
+  logic frame_leave;
+
+  assign frame_leave = (state == ACTIVE) & (early_end | (issue_beat & frame_end));
+
+  assign frame_start = (state == REQUEST) & pass_sof_grant & ~pass_unity;
+  assign frame_stop = (state == FLUSH) | frame_leave;
+  assign window_take = issue_beat & column_start & ~frame_unity;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      state <= IDLE;
+      started <= 1'b0;
+      count_drops <= 1'b0;
+      pass_sof_request <= 1'b0;
+      pass_done <= 1'b0;
+      pass_dropped <= 1'b0;
+      pass_format_error <= 1'b0;
+      settle_count[0] <= 5'(SETTLE);
+      settle_count[1] <= 5'(SETTLE);
+      context_select <= 1'b0;
+    end else begin
+      pass_done <= 1'b0;
+      pass_dropped <= drop_beat & count_drops;
+      pass_format_error <= issue_beat & ((head_eol != line_end) | (head_sub != position_sub));
+
+      for (int c = 0; c < 2; c++) begin
+        if (frame_leave && context_select == 1'(c)) begin
+          settle_count[c] <= '0;
+        end else if (advance && settle_count[c] != 5'(SETTLE)) begin
+          settle_count[c] <= settle_count[c] + 5'd1;
+        end
+      end
+
+      case (state)
+        IDLE: begin
+          if (head_valid && head_sof && settled) begin
+            state <= REQUEST;
+            pass_sof_request <= 1'b1;
+          end
+        end
+        REQUEST: begin
+          if (pass_sof_grant) begin
+            state <= ACTIVE;
+            pass_sof_request <= 1'b0;
+            started <= 1'b0;
+            context_select <= ~context_select;
+          end
+        end
+        ACTIVE: begin
+          if (issue_beat) begin
+            started <= 1'b1;
+          end
+          if (frame_leave && fetch_idle) begin
+            state <= IDLE;
+            count_drops <= 1'b1;
+            pass_done <= 1'b1;
+          end else if (frame_leave) begin
+            state <= FLUSH;
+          end
+        end
+        FLUSH: begin
+          if (fetch_idle) begin
+            state <= IDLE;
+            count_drops <= 1'b1;
+            pass_done <= 1'b1;
+          end
+        end
+        default: begin
+          state <= IDLE;
+        end
+      endcase
+    end
+  end
+
+  // FRAME SETTINGS
+  // Each grant writes the context that the frame before last used. Its request
+  // waits until SETTLE advances after that frame's end, when its last beat has
+  // left the lane stage that reads the context.
+  always_ff @(posedge clk) begin
+    if (state == IDLE && head_valid && head_sof) begin
+      pass_sof_frame <= head_frame;
+    end
+    if (state == REQUEST && pass_sof_grant) begin
+      frame_unity <= pass_unity;
+      last_beat <= grant_beats - 10'd1;
+      last_line <= grant_height - 12'd1;
+      context_norm[~context_select] <= grant_norm;
+      context_unity[~context_select] <= pass_unity;
+    end
+  end
+
+  // POSITION COUNTERS
+  logic start_position;
+
+  assign start_position = state == REQUEST && pass_sof_grant;
+
+  always_ff @(posedge clk) begin
+    if (start_position || (issue_beat && line_end)) begin
+      position_beat <= '0;
+      column_phase <= 4'd5;
+      column_before <= 1'b1;
+      column_cell <= '0;
+      column_index <= '0;
+      column_start <= 1'b1;
+    end else if (issue_beat) begin
+      position_beat <= position_beat + 10'd1;
+      column_start <= 1'b0;
+      if (column_phase == 4'd9) begin
+        column_phase <= '0;
+        column_before <= 1'b0;
+        if (!column_before) begin
+          column_cell <= column_cell + 7'd1;
+          if (column_index == 5'd23) begin
+            column_index <= '0;
+            column_start <= 1'b1;
+          end else begin
+            column_index <= column_index + 5'd1;
+          end
+        end
+      end else begin
+        column_phase <= column_phase + 4'd1;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (start_position || (issue_beat && line_end && position_line == last_line)) begin
+      position_sub <= start_position ? 1'b0 : 1'b1;
+      position_line <= '0;
+      row_phase <= 6'd20;
+      row_before <= 1'b1;
+      row_cell <= '0;
+    end else if (issue_beat && line_end) begin
+      position_line <= position_line + 12'd1;
+      if (row_phase == 6'd39) begin
+        row_phase <= '0;
+        row_before <= 1'b0;
+        if (!row_before && row_cell != 6'd53) begin
+          row_cell <= row_cell + 6'd1;
+        end
+      end else begin
+        row_phase <= row_phase + 6'd1;
+      end
+    end
+  end
+
+  // PIXEL WEIGHTS
+  logic       column_clamp;
+  logic [5:0] beat_weight_x [4];
+  logic [5:0] beat_weight_y;
+
+  assign column_clamp = ~column_before & (column_cell == 7'd95);
+
+  always_comb begin
+    for (int p = 0; p < 4; p++) begin
+      beat_weight_x[p] = (column_before | column_clamp) ? 6'd0 : weight_table[6'({column_phase, 2'b00}) + 6'(p)];
+    end
+    beat_weight_y = (row_before | (row_cell == 6'd53)) ? 6'd0 : weight_table[row_phase];
+  end
+
+  // LANE FEED
+  // Lane k takes pixel k, and with fewer than four lanes pixel LANES + k one
+  // advance later (the rest of the beat).
+  logic feed_clk;
+
+  lds_clock_gate u_feed_gate (
+    .clk         (clk),
+    .enable      (advance | rst),
+    .test_enable (scan_en),
+    .gated_clk   (feed_clk)
+  );
+
+  logic                issue_any;       // a beat or the rest of one goes to the lanes
+  logic [LANES-1:0]    issue_valid;
+  logic [LANES*36-1:0] issue_pixel;
+  logic [LANES*6-1:0]  issue_weight_x;
+  logic [LANES*6-1:0]  beat_lane_weight_x;
+
+  always_comb begin
+    for (int k = 0; k < LANES; k++) begin
+      beat_lane_weight_x[6*k +: 6] = beat_weight_x[k];
+    end
+  end
+
+  always_ff @(posedge feed_clk) begin
+    if (rst) begin
+      feed_valid <= '0;
+    end else begin
+      feed_valid <= issue_any ? issue_valid : '0;
+    end
+  end
+
+  always_ff @(posedge feed_clk) begin
+    if (issue_any) begin
+      feed_pixel <= issue_pixel;
+      feed_weight_x <= issue_weight_x;
+    end
+    if (issue_beat) begin
+      feed_column <= column_index;
+      feed_clamp <= column_clamp;
+      feed_weight_y <= beat_weight_y;
+      feed_context <= context_select;
+      feed_sof <= head_sof;
+      feed_eol <= head_eol;
+      feed_sub <= head_sub;
+      feed_frame <= head_frame;
+    end
+  end
+
+  if (LANES < 4) begin : gen_rest
+    logic [LANES-1:0]    rest_lane_valid;
+    logic [LANES*36-1:0] rest_pixel;
+    logic [LANES*6-1:0]  rest_weight_x;
+    logic                issue_rest;
+
+    assign issue_rest = rest_valid & advance;
+
+    always_ff @(posedge clk) begin
+      if (rst) begin
+        rest_valid <= 1'b0;
+      end else if (issue_beat) begin
+        rest_valid <= 1'b1;
+      end else if (issue_rest) begin
+        rest_valid <= 1'b0;
+      end
+    end
+
+    for (genvar k = 0; k < LANES; k++) begin : gen_lane
+      if (LANES + k < 4) begin : gen_pixel
+        assign rest_lane_valid[k] = 1'b1;
+        always_ff @(posedge clk) begin
+          if (issue_beat) begin
+            rest_pixel[36*k +: 36] <= head_data[36*(LANES+k) +: 36];
+            rest_weight_x[6*k +: 6] <= beat_weight_x[LANES+k];
+          end
+        end
+      end else begin : gen_empty
+        assign rest_lane_valid[k] = 1'b0;
+        assign rest_pixel[36*k +: 36] = '0;
+        assign rest_weight_x[6*k +: 6] = '0;
+      end
+    end
+
+    assign issue_any = issue_beat | issue_rest;
+    assign issue_valid = issue_rest ? rest_lane_valid : '1;
+    assign issue_pixel = issue_rest ? rest_pixel : head_data[LANES*36-1:0];
+    assign issue_weight_x = issue_rest ? rest_weight_x : beat_lane_weight_x;
+
+    always_ff @(posedge feed_clk) begin
+      if (issue_any) begin
+        feed_phase <= issue_rest;
+      end
+    end
+  end else begin : gen_whole
+    assign rest_valid = 1'b0;
+    assign issue_any = issue_beat;
+    assign issue_valid = '1;
+    assign issue_pixel = head_data;
+    assign issue_weight_x = beat_lane_weight_x;
+    assign feed_phase = 1'b0;
+  end
+
+  // ASSERTIONS
+  assert property (@(posedge clk) disable iff (rst) (state == REQUEST && pass_sof_grant) |-> pass_frame == pass_sof_frame)
+    else $error("lds_pixel_in: grant for another frame index");
+  assert property (@(posedge clk) disable iff (rst) pass_sof_grant |-> state == REQUEST)
+    else $error("lds_pixel_in: grant without a request");
+  assert property (@(posedge clk) disable iff (rst) arrived |-> skid_count != 2'd2 || head_take)
+    else $error("lds_pixel_in: skid buffer overflow");
+
+endmodule
