@@ -94,7 +94,10 @@ ahb_hrdata         out    32     read data
 The AHB-Lite address-phase select (`ahb_hsel`, `ahb_htrans[1]` and
 `ahb_hready`) passes one AND gate before the flip-flops that start a transfer,
 because HREADYOUT must be low in the first data-phase cycle of a transfer that
-waits. It is the only input with logic in front of its flip-flops.
+waits. Likewise `pix_out_ready` and `laser_ready` drive the hold multiplexer of
+their output registers, since a source that sends a beat every cycle must know
+in the same cycle whether its last beat was taken. These are the only inputs
+with logic in front of their flip-flops.
 
 Every port except the clocks is driven by a BUFx4 and loads 5 fF. In the
 functional mode the budgets are 285 ps (`pix_in_*`), 355 ps (`stat_*`),
@@ -121,7 +124,7 @@ therefore has W x H / 2 beats. A pixel is 36 bits with R in [35:24], G in
   next frame. Beats after the end and before the next sof are taken and
   dropped (counted in `EVENTS.DROPPED`).
 - After a core reset, each input port takes and drops beats until the first
-  sof.
+  sof. These beats are not counted.
 
 Statistics tap
 ~~~~~~~~~~~~~~
