@@ -4,8 +4,8 @@ Design review
 The plan was reviewed twice before the RTL by reviewers who had only the
 requirements and the plan. Each finding below is a case that fails in the plan
 as it was written, with the fix now in the specification and the bench run,
-assertion or flow report that covers it. Bench runs are named as in
-tb/README.rst.
+assertion or flow report that covers it. Bench runs are named by their
+`+test=` argument, as the testbench's notes list them.
 
 First review
 ------------
