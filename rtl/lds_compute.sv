@@ -238,9 +238,9 @@ module lds_compute
   );
 
   // ASSERTIONS
-  assert property (@(posedge clk) disable iff (rst) !(solve_busy && build_busy))
+  assert property (@(posedge clk) disable iff (rst !== 1'b0) !(solve_busy && build_busy))
     else $error("lds_compute: solve and field build at once");
-  assert property (@(posedge clk) disable iff (rst) !((solve_start || solve_busy) && build_start))
+  assert property (@(posedge clk) disable iff (rst !== 1'b0) !((solve_start || solve_busy) && build_start))
     else $error("lds_compute: field build started during a solve");
 
 endmodule

@@ -34,7 +34,7 @@ module lds_sram_power (
 
   lds_clock_gate u_input_gate (
     .clk         (clk),
-    .enable      (req),
+    .enable      (req | rst),
     .test_enable (scan_en),
     .gated_clk   (input_clk)
   );
@@ -48,7 +48,7 @@ module lds_sram_power (
 
   lds_clock_gate u_output_gate (
     .clk         (clk),
-    .enable      (read_q),
+    .enable      (read_q | rst),
     .test_enable (scan_en),
     .gated_clk   (output_clk)
   );

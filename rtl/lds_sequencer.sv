@@ -1,0 +1,409 @@
+// Frame sequencer: slot ownership, phase starts, kernel load grant and event counts.
+module lds_sequencer
+  import lds_pkg::*;
+(
+  input  logic        clk,
+  input  logic        rst,
+  input  cfg_t        cfg_live,
+
+  // TAP
+  input  logic        tap_sof_request,
+  input  logic [1:0]  tap_sof_frame,
+  input  cfg_t        tap_cfg,
+  output logic        tap_sof_grant,
+  output logic        tap_slot,
+  output logic        tap_slot_free,
+  input  logic        tap_frame_done,
+  input  logic        tap_frame_complete,
+  input  logic        tap_done_slot,
+  input  logic        tap_dropped,
+  input  logic        tap_format_error,
+
+  // COMPUTE
+  output logic        solve_start,
+  output logic        build_start,
+  output logic        compute_slot,
+  output cfg_t        compute_cfg,
+  input  logic        solve_done,
+  input  logic        build_done,
+
+  // LINK
+  output logic        link_start,
+  output logic        link_slot,
+  output logic [1:0]  link_frame,
+  input  logic        link_done,
+
+  // PASS
+  input  logic        pass_sof_request,
+  input  logic [1:0]  pass_sof_frame,
+  output logic        pass_sof_grant,
+  output logic        pass_unity,
+  output cfg_t        pass_cfg,
+  output logic [1:0]  pass_frame,
+  input  logic        pass_done,
+  input  logic        pass_dropped,
+  input  logic        pass_format_error,
+
+  // KERNEL LOAD
+  input  logic        kload_open_request,
+  output logic        kload_granted,
+  input  logic        kernel_busy,
+  input  logic        kernel_rejected,
+
+  // STATUS
+  output logic [8:0]  state,
+  output logic [31:0] events,
+  output logic [15:0] events2
+);
+
+  function automatic logic [7:0] saturate_add(input logic [7:0] count, input logic [1:0] increment);
+    logic [8:0] sum;
+    sum = {1'b0, count} + {7'd0, increment};
+    return sum[8] ? 8'hff : sum[7:0];
+  endfunction
+
+  // SLOTS
+  logic       slot_busy [2];
+  logic [1:0] slot_index [2];
+  logic       slot_complete [2];
+  logic       slot_solved [2];
+  logic       slot_built [2];
+  logic       slot_linked [2];
+  logic       slot_passed [2];
+  cfg_t       cfg_copy [2];
+  logic       next_slot;       // slot of the next tap frame
+  logic       newest_slot;     // slot of the latest tap frame
+  logic       older_slot;
+
+  assign older_slot = ~newest_slot;
+
+  // PHASES
+  logic       solve_running;
+  logic       build_running;
+  logic       link_running;
+  logic       pass_active;
+  logic       pass_compensated;
+  logic       pass_slot;
+  logic       field_valid;
+  logic       field_slot;
+  logic [1:0] field_index;
+  logic [1:0] last_complete_index;
+  logic [1:0] last_solved_index;
+
+  // TAP GRANT
+  logic tap_take;
+
+  assign tap_slot = next_slot;
+  assign tap_slot_free = ~slot_busy[next_slot];
+  assign tap_take = tap_sof_grant;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      tap_sof_grant <= 1'b0;
+    end else begin
+      tap_sof_grant <= tap_sof_request & ~tap_sof_grant & ~slot_busy[next_slot];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (tap_take) begin
+      cfg_copy[next_slot] <= tap_cfg;
+    end
+  end
+
+  // SOLVE CHOICE
+  logic waiting [2];
+  logic unbuilt [2];
+  logic unlinked [2];
+  logic older_clear;
+  logic solve_ready;
+  logic solve_slot;
+  logic build_ready;
+  logic build_slot;
+  logic link_ready;
+  logic next_link_slot;
+
+  always_comb begin
+    for (int b = 0; b < 2; b++) begin
+      waiting[b] = slot_busy[b] & slot_complete[b] & ~slot_solved[b];
+      unbuilt[b] = slot_busy[b] & slot_solved[b] & ~slot_built[b];
+      unlinked[b] = slot_busy[b] & slot_solved[b] & ~slot_linked[b];
+    end
+  end
+
+  // The older slot always goes first. The newest frame is solved only once
+  // the older one is free or built, and built only once the older pass ended.
+  assign older_clear = ~slot_busy[older_slot] | (slot_solved[older_slot] & slot_built[older_slot]);
+  assign solve_slot = waiting[older_slot] ? older_slot : newest_slot;
+  assign solve_ready = ~solve_running & ~build_running & ~kload_granted & ~kernel_busy & (waiting[older_slot] | (waiting[newest_slot] & older_clear));
+
+  assign build_slot = unbuilt[older_slot] ? older_slot : newest_slot;
+  assign build_ready = ~solve_running & ~build_running & ~kernel_busy & (unbuilt[older_slot] | (unbuilt[newest_slot] & (~slot_busy[older_slot] | slot_passed[older_slot])));
+
+  assign next_link_slot = unlinked[older_slot] ? older_slot : newest_slot;
+  assign link_ready = ~link_running & (unlinked[older_slot] | unlinked[newest_slot]);
+
+  // PASS DECISION
+  logic match [2];
+  logic pass_target;
+  logic pass_any_match;
+  logic pass_decide;
+  logic pass_skip;
+  logic pass_grant_field;
+  logic pass_grant_unity;
+  logic skip_build_pending;
+
+  // A tap frame still in collection counts as in flight, because its last
+  // statistics writes trail its last beat. If it ends incomplete its slot is
+  // freed and the waiting pixel frame then passes at unity.
+  always_comb begin
+    for (int b = 0; b < 2; b++) begin
+      match[b] = slot_busy[b] & ~slot_passed[b] & (slot_index[b] == pass_sof_frame);
+    end
+  end
+
+  assign pass_target = match[older_slot] ? older_slot : newest_slot;
+  assign pass_any_match = match[older_slot] | match[newest_slot];
+  assign pass_decide = pass_sof_request & ~pass_active & ~pass_sof_grant;
+  assign pass_skip = pass_decide & ~match[older_slot] & match[newest_slot] & slot_busy[older_slot] & ~slot_passed[older_slot];
+  assign pass_grant_field = pass_decide & pass_any_match & ~pass_skip & slot_built[pass_target] & field_valid & (field_slot == pass_target);
+  assign pass_grant_unity = pass_decide & ~pass_any_match;
+  assign skip_build_pending = ~slot_built[older_slot] & ~(build_running & (compute_slot == older_slot));
+
+  // STARTS
+  logic start_solve;
+  logic start_build;
+  logic start_link;
+
+  assign start_build = build_ready;
+  assign start_solve = solve_ready & ~build_ready;
+  assign start_link = link_ready;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      solve_start <= 1'b0;
+      build_start <= 1'b0;
+      link_start <= 1'b0;
+      pass_sof_grant <= 1'b0;
+      solve_running <= 1'b0;
+      build_running <= 1'b0;
+      link_running <= 1'b0;
+      pass_active <= 1'b0;
+      pass_compensated <= 1'b0;
+      compute_slot <= 1'b0;
+      link_slot <= 1'b0;
+      link_frame <= '0;
+      pass_unity <= 1'b0;
+      pass_slot <= 1'b0;
+      pass_frame <= '0;
+    end else begin
+      solve_start <= start_solve;
+      build_start <= start_build;
+      link_start <= start_link;
+      pass_sof_grant <= pass_grant_field | pass_grant_unity;
+
+      if (start_solve) begin
+        solve_running <= 1'b1;
+        compute_slot <= solve_slot;
+      end else if (solve_done) begin
+        solve_running <= 1'b0;
+      end
+
+      if (start_build) begin
+        build_running <= 1'b1;
+        compute_slot <= build_slot;
+      end else if (build_done) begin
+        build_running <= 1'b0;
+      end
+
+      if (start_link) begin
+        link_running <= 1'b1;
+        link_slot <= next_link_slot;
+        link_frame <= slot_index[next_link_slot];
+      end else if (link_done) begin
+        link_running <= 1'b0;
+      end
+
+      if (pass_grant_field || pass_grant_unity) begin
+        pass_active <= 1'b1;
+        pass_compensated <= pass_grant_field;
+        pass_unity <= pass_grant_unity;
+        pass_slot <= pass_target;
+        pass_frame <= pass_sof_frame;
+      end else if (pass_done) begin
+        pass_active <= 1'b0;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (start_solve) begin
+      compute_cfg <= cfg_copy[solve_slot];
+    end else if (start_build) begin
+      compute_cfg <= cfg_copy[build_slot];
+    end
+  end
+
+  // A frame passed at unity takes the committed set of its sof beat.
+  always_ff @(posedge clk) begin
+    if (pass_grant_unity) begin
+      pass_cfg <= cfg_live;
+    end else if (pass_grant_field) begin
+      pass_cfg <= cfg_copy[pass_target];
+    end
+  end
+
+  // SLOT STATE
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      next_slot <= 1'b0;
+      newest_slot <= 1'b1;
+      for (int b = 0; b < 2; b++) begin
+        slot_busy[b] <= 1'b0;
+        slot_index[b] <= '0;
+        slot_complete[b] <= 1'b0;
+        slot_solved[b] <= 1'b0;
+        slot_built[b] <= 1'b0;
+        slot_linked[b] <= 1'b0;
+        slot_passed[b] <= 1'b0;
+      end
+    end else begin
+      if (tap_take) begin
+        next_slot <= ~next_slot;
+        newest_slot <= next_slot;
+      end
+
+      for (int b = 0; b < 2; b++) begin
+        if (tap_take && next_slot == b[0]) begin
+          slot_busy[b] <= 1'b1;
+          slot_index[b] <= tap_sof_frame;
+          slot_complete[b] <= 1'b0;
+          slot_solved[b] <= 1'b0;
+          slot_built[b] <= 1'b0;
+          slot_linked[b] <= 1'b0;
+          slot_passed[b] <= 1'b0;
+        end else begin
+          if (tap_frame_done && tap_done_slot == b[0]) begin
+            if (tap_frame_complete) begin
+              slot_complete[b] <= 1'b1;
+            end else begin
+              slot_busy[b] <= 1'b0;
+            end
+          end
+
+          if (solve_done && solve_running && compute_slot == b[0]) begin
+            slot_solved[b] <= 1'b1;
+          end
+
+          if (build_done && build_running && compute_slot == b[0]) begin
+            slot_built[b] <= 1'b1;
+          end
+
+          if (link_done && link_running && link_slot == b[0]) begin
+            slot_linked[b] <= 1'b1;
+          end
+
+          if (pass_done && pass_active && pass_compensated && pass_slot == b[0]) begin
+            slot_passed[b] <= 1'b1;
+          end
+
+          // A skipped pass also drops the build of its frame if that has not started.
+          if (pass_skip && older_slot == b[0]) begin
+            slot_passed[b] <= 1'b1;
+            if (skip_build_pending) begin
+              slot_built[b] <= 1'b1;
+            end
+          end
+
+          if (slot_busy[b] && slot_complete[b] && slot_solved[b] && slot_built[b] && slot_linked[b] && slot_passed[b]) begin
+            slot_busy[b] <= 1'b0;
+          end
+        end
+      end
+    end
+  end
+
+  // FIELD BANKS
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      field_valid <= 1'b0;
+      field_slot <= 1'b0;
+      field_index <= '0;
+    end else if (start_build) begin
+      field_valid <= 1'b0;
+    end else if (build_done && build_running) begin
+      field_valid <= 1'b1;
+      field_slot <= compute_slot;
+      field_index <= slot_index[compute_slot];
+    end
+  end
+
+  // STATUS INDICES
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      last_complete_index <= '0;
+      last_solved_index <= '0;
+    end else begin
+      if (tap_frame_done && tap_frame_complete) begin
+        last_complete_index <= slot_index[tap_done_slot];
+      end
+      if (solve_done && solve_running) begin
+        last_solved_index <= slot_index[compute_slot];
+      end
+    end
+  end
+
+  // KERNEL LOAD GRANT
+  logic kload_clear;
+
+  assign kload_clear = ~solve_running & ~build_running & ~waiting[0] & ~waiting[1] & ~unbuilt[0] & ~unbuilt[1] & ~(tap_frame_done & tap_frame_complete);
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      kload_granted <= 1'b0;
+    end else begin
+      kload_granted <= kload_open_request & (kload_granted | kload_clear);
+    end
+  end
+
+  // EVENT COUNTS
+  logic [7:0] incomplete_count;
+  logic [7:0] unity_count;
+  logic [7:0] skipped_count;
+  logic [7:0] rejected_count;
+  logic [7:0] dropped_count;
+  logic [7:0] format_count;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      incomplete_count <= '0;
+      unity_count <= '0;
+      skipped_count <= '0;
+      rejected_count <= '0;
+      dropped_count <= '0;
+      format_count <= '0;
+    end else begin
+      incomplete_count <= saturate_add(incomplete_count, {1'b0, tap_frame_done & ~tap_frame_complete});
+      unity_count <= saturate_add(unity_count, {1'b0, pass_grant_unity});
+      skipped_count <= saturate_add(skipped_count, {1'b0, pass_skip});
+      rejected_count <= saturate_add(rejected_count, {1'b0, kernel_rejected});
+      dropped_count <= saturate_add(dropped_count, {1'b0, tap_dropped} + {1'b0, pass_dropped});
+      format_count <= saturate_add(format_count, {1'b0, tap_format_error} + {1'b0, pass_format_error});
+    end
+  end
+
+  assign events = {rejected_count, skipped_count, unity_count, incomplete_count};
+  assign events2 = {format_count, dropped_count};
+  assign state = {field_valid, field_index, last_solved_index, last_complete_index, kload_granted, rst};
+
+  // CHECKS
+  tap_grant_free: assert property (@(posedge clk) disable iff (rst !== 1'b0) tap_take |-> !slot_busy[next_slot]);
+  compute_exclusive: assert property (@(posedge clk) disable iff (rst !== 1'b0) !(solve_running && build_running));
+  no_solve_in_load: assert property (@(posedge clk) disable iff (rst !== 1'b0) start_solve |-> !kload_granted);
+  solve_done_expected: assert property (@(posedge clk) disable iff (rst !== 1'b0) solve_done |-> solve_running);
+  build_done_expected: assert property (@(posedge clk) disable iff (rst !== 1'b0) build_done |-> build_running);
+  link_done_expected: assert property (@(posedge clk) disable iff (rst !== 1'b0) link_done |-> link_running);
+  pass_done_expected: assert property (@(posedge clk) disable iff (rst !== 1'b0) pass_done |-> pass_active);
+  tap_done_owned: assert property (@(posedge clk) disable iff (rst !== 1'b0) tap_frame_done |-> slot_busy[tap_done_slot] && !slot_complete[tap_done_slot]);
+
+endmodule
