@@ -134,7 +134,10 @@ The tap takes one beat per cycle at full rate. `stat_ready` is low only:
 - from one cycle before the core domain enters reset until it leaves it;
 - on a sof beat while the buffers of the frame two tap frames back are still
   owned (see "Frame ownership" in the specification): a slow pixel output or
-  laser link pushes back to the tap, and no buffer is overwritten.
+  laser link pushes back to the tap, and no buffer is overwritten. After the
+  last beat of a complete frame `stat_ready` falls before the next sof is
+  offered. A sof that cuts a frame short is taken, and `stat_ready` falls two
+  to three cycles later while that beat waits inside.
 
 A tap frame that ends before its W x H / 2 beats (early sof) is incomplete. It
 is counted in `EVENTS.INCOMPLETE`, not solved, and its frame index gets no
@@ -151,8 +154,10 @@ k the block decides, once, how the frame is passed:
 state at the sof beat                           outcome
 =============================================  ===================================
 field of index k built                          frame compensated with that field
-solve or field build of a complete tap frame    sof beat held (`pix_in_ready`
-with index k pending or running                 low) until the field is built
+tap frame with index k being collected, or     sof beat held (`pix_in_ready`
+its solve or field build pending or running     low) until the field is built;
+                                                unity gain if that tap frame
+                                                ends incomplete
 no complete tap frame with index k in flight    frame passed at unity gain,
                                                 `EVENTS.UNITY` counted
 =============================================  ===================================
