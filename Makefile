@@ -1,0 +1,94 @@
+DESIGN_TOP   := capricorn_lds
+FLOW_DIR     ?= build/flow
+PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
+MACROS       := fakeram7_64x256 fakeram7_128x64 fakeram_256x64
+RTL_FILES    ?= rtl/lds_pkg.sv $(filter-out rtl/lds_pkg.sv,$(sort $(wildcard rtl/*.sv)))
+FUNC_SDC     := constraints/capricorn_lds_func.sdc
+SHIFT_SDC    := constraints/capricorn_lds_shift.sdc
+STAMPS       := $(FLOW_DIR)/stamps
+BUMP_FILE    ?= signoff/$(DESIGN_TOP).bumps.toml
+
+include tools/make.mk
+
+.PHONY: flow synth floorplan pdn scan place check-floorplan check-floorplan-selftest early picture versions FORCE
+.DELETE_ON_ERROR:
+
+flow: place check-floorplan
+
+# CONTENT STAMPS
+# A stage reruns when the content of its committed inputs changes, not their dates.
+SYNTH_INPUTS     := $(RTL_FILES) $(FUNC_SDC) tools/synth.tcl
+FLOORPLAN_INPUTS := flow/floorplan.tcl flow/settings/common.tcl flow/settings/floorplan.tcl $(FUNC_SDC)
+PDN_INPUTS       := flow/pdn.tcl flow/bumps.tcl flow/settings/common.tcl flow/settings/pdn.tcl
+SCAN_INPUTS      := flow/scan_swap.tcl flow/settings/common.tcl flow/settings/scan.tcl
+PLACE_INPUTS     := flow/place.tcl flow/scan_stitch.tcl flow/channel_report.tcl flow/settings/common.tcl \
+                    flow/settings/scan.tcl flow/settings/place.tcl $(FUNC_SDC)
+
+$(STAMPS)/%.sum: FORCE
+	@mkdir -p $(@D)
+	@{ echo "$($(call upper,$*)_INPUTS) LANES=$(LANES)"; sha256sum $($(call upper,$*)_INPUTS); } > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+upper = $(shell echo $(1) | tr a-z A-Z)
+
+# SYNTHESIS
+synth: $(FLOW_DIR)/1_synth.vt.txt
+
+$(FLOW_DIR)/1_synth.v: $(STAMPS)/synth.sum
+	@mkdir -p $(@D)
+	$(SYNTHESIZE) > $(FLOW_DIR)/1_synth.log 2>&1 || { tail -20 $(FLOW_DIR)/1_synth.log; exit 1; }
+	mv $(FLOW_DIR)/$(DESIGN_TOP).v $@
+
+$(FLOW_DIR)/1_synth.vt.txt: $(FLOW_DIR)/1_synth.v flow/count_vt.py
+	python3 flow/count_vt.py $< > $@ || { cat $@; exit 1; }
+	@cat $@
+
+# LAYOUT STAGES
+floorplan: $(FLOW_DIR)/2_floorplan.odb
+pdn: $(FLOW_DIR)/3_pdn.odb
+scan: $(FLOW_DIR)/4_scan.odb
+place: $(FLOW_DIR)/5_place.odb
+
+$(FLOW_DIR)/2_floorplan.odb: $(FLOW_DIR)/1_synth.vt.txt $(STAMPS)/floorplan.sum
+	$(call layout,flow/floorplan.tcl,$(FLOW_DIR)/2_floorplan.log)
+
+$(FLOW_DIR)/3_pdn.odb $(BUMP_FILE) &: $(FLOW_DIR)/2_floorplan.odb $(STAMPS)/pdn.sum
+	$(call layout,flow/pdn.tcl,$(FLOW_DIR)/3_pdn.log)
+
+$(FLOW_DIR)/4_scan.odb: $(FLOW_DIR)/3_pdn.odb $(STAMPS)/scan.sum
+	$(call layout,flow/scan_swap.tcl,$(FLOW_DIR)/4_scan.log)
+
+$(FLOW_DIR)/5_place.odb: $(FLOW_DIR)/4_scan.odb $(STAMPS)/place.sum
+	$(call layout,flow/place.tcl,$(FLOW_DIR)/5_place.log)
+
+# CHECKS
+check-floorplan: $(FLOW_DIR)/5_place.odb
+	$(call layout,flow/check_floorplan.tcl,$(FLOW_DIR)/check_floorplan.log)
+
+# The check must fail on a macro turned by 90 degrees and on a port moved to the wrong edge, and must
+# say so itself: a crash does not count.
+check-floorplan-selftest: $(FLOW_DIR)/5_place.odb
+	@for fault in macro_rotated pin_wrong_edge; do \
+	  log=$(FLOW_DIR)/check_selftest_$$fault.log; \
+	  if CHECK_FAULT=$$fault $(call layout,flow/check_floorplan.tcl,$$log) > /dev/null 2>&1; then \
+	    echo "check_floorplan passed with the fault $$fault"; exit 1; \
+	  elif grep -q "^CHECK_FLOORPLAN FAIL" $$log && grep -q "^FAULT $$fault planted" $$log; then \
+	    echo "check_floorplan failed on the fault $$fault, as it must"; grep "^FAIL" $$log; \
+	  else echo "check_floorplan did not run to its verdict with the fault $$fault"; exit 1; fi; \
+	done
+
+early: $(FLOW_DIR)/5_place.def
+	signoff run signoff/$(DESIGN_TOP).toml --early $<
+
+$(FLOW_DIR)/5_place.def: $(FLOW_DIR)/5_place.odb
+
+# PICTURE
+picture: doc/layout_placed.png
+
+doc/layout_placed.png: $(FLOW_DIR)/5_place.def flow/picture.tcl
+	PICTURE_DEF=$(abspath $<) PICTURE_PNG=$(abspath $(FLOW_DIR)/5_place.png) $(call picture,flow/picture.tcl,$(FLOW_DIR)/picture.log)
+	convert $(FLOW_DIR)/5_place.png -resize 800x -colors 64 $@
+
+versions:
+	@$(TOOL_VERSIONS)
+include flow/backend.mk

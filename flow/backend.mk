@@ -1,0 +1,52 @@
+.PHONY: cts route finish clock-report clock-report-selftest
+
+CTS_INPUTS    := flow/cts.tcl flow/settings/common.tcl flow/settings/place.tcl $(FUNC_SDC)
+ROUTE_INPUTS  := flow/route.tcl flow/settings/common.tcl flow/settings/place.tcl $(FUNC_SDC)
+FINISH_INPUTS := flow/finish.tcl flow/merge_gds.py flow/settings/common.tcl flow/settings/pdn.tcl
+CLOCK_INPUTS  := flow/clock_report.tcl flow/settings/common.tcl $(FUNC_SDC) $(SHIFT_SDC)
+
+# CLOCK TREE, ROUTING, FILL AND GDS
+cts: $(FLOW_DIR)/6_cts.odb
+route: $(FLOW_DIR)/7_route.odb
+finish: $(FLOW_DIR)/8_final.gds
+
+$(FLOW_DIR)/6_cts.odb: $(FLOW_DIR)/5_place.odb $(STAMPS)/cts.sum
+	$(call layout,flow/cts.tcl,$(FLOW_DIR)/6_cts.log)
+
+$(FLOW_DIR)/7_route.odb: $(FLOW_DIR)/6_cts.odb $(STAMPS)/route.sum
+	$(call layout,flow/route.tcl,$(FLOW_DIR)/7_route.log)
+
+$(FLOW_DIR)/8_final.odb $(FLOW_DIR)/8_final.def $(FLOW_DIR)/8_final.v $(FLOW_DIR)/8_final.gds &: \
+		$(FLOW_DIR)/7_route.odb $(STAMPS)/finish.sum
+	$(call layout,flow/finish.tcl,$(FLOW_DIR)/8_final.log)
+
+$(FLOW_DIR)/6_cts.def: $(FLOW_DIR)/6_cts.odb
+$(FLOW_DIR)/7_route.def: $(FLOW_DIR)/7_route.odb
+
+# CLOCK REPORT
+# Insertion, port-register spread and clock slew at every corner and mode; a miss fails the target.
+CLOCK_STAGE   ?= 8_final
+CLOCK_CORNERS := slow typical fast
+CLOCK_MODES   := func shift
+CLOCK_REPORTS := $(foreach mode,$(CLOCK_MODES),$(foreach corner,$(CLOCK_CORNERS),$(FLOW_DIR)/clock_$(CLOCK_STAGE)_$(corner)_$(mode).txt))
+
+clock-report: $(CLOCK_REPORTS)
+
+$(FLOW_DIR)/clock_$(CLOCK_STAGE)_%.txt: $(FLOW_DIR)/$(CLOCK_STAGE).odb $(STAMPS)/clock.sum
+	CLOCK_STAGE=$(CLOCK_STAGE) CLOCK_CORNER=$(word 1,$(subst _, ,$*)) CLOCK_MODE=$(word 2,$(subst _, ,$*)) \
+	$(call layout,flow/clock_report.tcl,$(FLOW_DIR)/clock_$(CLOCK_STAGE)_$*.log) > /dev/null \
+	|| { grep '^CLOCK' $(FLOW_DIR)/clock_$(CLOCK_STAGE)_$*.log | tail -25; exit 1; }
+	@sed -n 2,4p $@
+
+# The report must fail, with its own verdict, on a memory clock behind a weak buffer and on a port register
+# clocked late.
+clock-report-selftest: $(FLOW_DIR)/$(CLOCK_STAGE).odb
+	@for fault in weak_memory_buffer late_port_register; do \
+	  log=$(FLOW_DIR)/clock_selftest_$$fault.log; \
+	  if CLOCK_FAULT=$$fault CLOCK_STAGE=$(CLOCK_STAGE) CLOCK_CORNER=typical CLOCK_MODE=func \
+	     $(call layout,flow/clock_report.tcl,$$log) > /dev/null 2>&1; then \
+	    echo "clock report passed with the fault $$fault"; exit 1; \
+	  elif ! grep -q 'CLOCK_REPORT .* FAIL' $$log; then \
+	    echo "clock report stopped on the fault $$fault without a verdict"; exit 1; \
+	  else echo "clock report failed on the fault $$fault, as it must"; fi; \
+	done

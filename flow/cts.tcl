@@ -1,0 +1,332 @@
+source flow/settings/common.tcl
+source flow/settings/place.tcl
+
+# CORNERS
+# Setup is repaired at the slow corner and hold at both.
+define_corners slow fast
+foreach lib $slow_libs {
+    read_liberty -corner slow $lib
+}
+foreach lib [string map {_SS_ _FF_} $slow_libs] {
+    read_liberty -corner fast $lib
+}
+read_lef $tech_lef
+foreach lef $cell_lefs {
+    read_lef $lef
+}
+foreach macro $macro_masters {
+    read_lef $platform_dir/lef/$macro.lef
+}
+read_db $flow_dir/5_place.odb
+read_sdc $func_sdc
+source $platform_dir/setRC.tcl
+set_routing_layers -signal $signal_layers -clock $clock_layers
+set_dont_use $dont_use_cells
+set block [ord::get_db_block]
+set dbu [$block getDefUnits]
+
+# Clock wires are priced as M5, where the trunk and the upper branches run.
+set_wire_rc -clock -layer M5
+
+# The driver of a net, through its output pin; empty for a port or an undriven net.
+proc driver {net} {
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} { return $iterm }
+    }
+    return ""
+}
+
+# Nets from a clock pin up to the port, the pin's own net first.
+proc clock_path {iterm} {
+    set path {}
+    set net [$iterm getNet]
+    while {$net ne "NULL" && [llength $path] < 32} {
+        lappend path $net
+        set from [driver $net]
+        if {$from eq ""} break
+        set inst [$from getInst]
+        set next "NULL"
+        foreach pin {CLK A} {
+            set input [$inst findITerm $pin]
+            if {$input ne "NULL"} { set next [$input getNet] ; break }
+        }
+        set net $next
+    }
+    return $path
+}
+
+# Registers that drive a memory's inputs or take its outputs, through buffers that repair put in.
+proc memory_registers {macro} {
+    set found {}
+    foreach iterm [$macro getITerms] {
+        set net [$iterm getNet]
+        if {$net eq "NULL" || [$net getSigType] in {POWER GROUND CLOCK}} continue
+        if {[[$iterm getMTerm] getName] eq "clk"} continue
+        set nets [list $net]
+        for {set depth 0} {$depth < 6 && [llength $nets]} {incr depth} {
+            set next {}
+            foreach net $nets {
+                foreach other [$net getITerms] {
+                    if {[$other getInst] eq $macro} continue
+                    if {[$iterm isInputSignal] != [$other isOutputSignal]} continue
+                    set inst [$other getInst]
+                    set master [$inst getMaster]
+                    if {[$master isSequential]} {
+                        dict set found [$inst getName] $inst
+                    } elseif {[regexp {^(BUF|INV|HB)} [$master getName]]} {
+                        foreach pin [$inst getITerms] {
+                            set onward [expr {[$iterm isInputSignal] ? [$pin isInputSignal] : [$pin isOutputSignal]}]
+                            if {$onward && [$pin getNet] ne "NULL"} { lappend next [$pin getNet] }
+                        }
+                    }
+                }
+            }
+            set nets $next
+        }
+    }
+    dict values $found
+}
+
+# MEMORY CLOCK PINS
+# Each SRAM clock pin and its clock gate come off the clock before the tree, so that the tree builder neither puts
+# the 25 fF pins on a macro tree of their own nor balances them as leaves. They are hung back after the tree.
+set memories {}
+foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    set clock_pin [$inst findITerm clk]
+    set gated [$clock_pin getNet]
+    set gate_output [driver $gated]
+    if {$gate_output eq "" || ![string match ICG* [[[$gate_output getInst] getMaster] getName]]} {
+        error "[$inst getName]: the clock pin is not driven by a clock gate"
+    }
+    if {[llength [$gated getITerms]] != 2 || [llength [$gated getBTerms]]} {
+        error "[$inst getName]: its clock gate drives more than the memory"
+    }
+    set gate [$gate_output getInst]
+    $clock_pin disconnect
+    [$gate findITerm CLK] disconnect
+    lappend memories [list $inst $gate $gated [memory_registers $inst]]
+}
+puts "CTS [llength $memories] memory clock pins and their gates taken off the clock"
+
+# TRUNK
+# core_clk enters at the middle of the south edge. A root buffer at the pin drives a trunk straight north over the
+# bank row, where M5 to M7 are free, to a branch buffer at the die centre, from which the tree is built.
+set die [$block getDieArea]
+set die_mid_x [expr {([$die xMin] + [$die xMax]) / 2.0 / $dbu}]
+set die_mid_y [expr {([$die yMin] + [$die yMax]) / 2.0 / $dbu}]
+set trunk_buffer BUFx16f_ASAP7_75t_SL
+set clock_net [[$block findBTerm core_clk] getNet]
+set root [insert_buffer -buffer_cell $trunk_buffer -net [get_nets [$clock_net getName]] -location [list $die_mid_x 4.0] \
+    -buffer_name core_clk_root -net_name core_clk_trunk]
+set root [$block findInst [get_full_name $root]]
+set branch [insert_buffer -buffer_cell $trunk_buffer -net [get_nets [[[$root findITerm Y] getNet] getName]] \
+    -location [list $die_mid_x $die_mid_y] -buffer_name core_clk_branch -net_name core_clk_tree]
+set branch [$block findInst [get_full_name $branch]]
+detailed_placement
+set_dont_touch [list [$root getName] [$branch getName] [$clock_net getName] [[[$root findITerm Y] getNet] getName]]
+foreach inst [list $root $branch] {
+    lassign [$inst getLocation] x y
+    puts [format "CTS %s at (%.1f, %.1f)" [$inst getName] [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]]
+}
+
+# TREE
+set tree_buffers {BUFx4_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL}
+set root_buffer  BUFx16f_ASAP7_75t_SL
+set tree_skew    20
+set tree_slew    55
+clock_tree_synthesis -buf_list $tree_buffers -root_buf $root_buffer -max_skew $tree_skew -max_slew $tree_slew -distance_between_buffers 90
+report_cts
+
+# MEMORY CLOCK BUFFERS
+# Each memory gets its own BUFx12f at its clock pin, after its gate, and the gate stands beside it.
+set memory_buffer BUFx12f_ASAP7_75t_L
+set memory_buffers {}
+foreach memory $memories {
+    lassign $memory macro gate gated registers
+    [$macro findITerm clk] connect $gated
+    lassign [[$macro findITerm clk] getAvgXY] ok x y
+    set buffer [insert_buffer -buffer_cell $memory_buffer -load_pins [sta::find_pin "[$macro getName]/clk"] \
+        -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] \
+        -buffer_name "[$macro getName]_clock_buffer" -net_name "[$macro getName]_clock"]
+    lappend memory_buffers [get_full_name $buffer]
+    $gate setLocation $x $y
+}
+
+# MEMORY CLOCK TAPS
+# Each gate is fed from the tree net that brings its memory pin nearest to the mean arrival of the memory's pin
+# registers at the slow corner, which hangs the memory at the depth of their leaves. Candidates are the nets on
+# those registers' clock paths and the inner tree nets driven from near the memory, each taken directly or through
+# one small tap buffer beside the gate, which falls between two levels of the tree. A tap that leaves a slow edge
+# at the gate is passed over. A memory clocked late costs hold padding on all its inputs and one clocked early
+# only setup slack on them, so lateness counts double.
+set tap_reach  70.0             ;# um from the memory clock pin to a candidate's driver
+set tap_slew   55.0             ;# ps at the gate's clock pin
+set tap_master BUFx4_ASAP7_75t_SL
+
+proc pin_of {iterm} {
+    sta::find_pin "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+}
+
+set inner_nets {}
+set nets [list [[$block findBTerm core_clk] getNet]]
+while {[llength $nets]} {
+    set next {}
+    foreach net $nets {
+        foreach iterm [$net getITerms] {
+            if {![$iterm isInputSignal] || ![string match BUF* [[[$iterm getInst] getMaster] getName]]} continue
+            if {$net ni $inner_nets} { lappend inner_nets $net }
+            lappend next [[[$iterm getInst] findITerm Y] getNet]
+        }
+    }
+    set nets $next
+}
+
+estimate_parasitics -placement
+set tap_buffers {}
+foreach memory $memories {
+    lassign $memory macro gate gated registers
+    if {![llength $registers]} { error "[$macro getName]: no pin registers found" }
+    lassign [[$macro findITerm clk] getAvgXY] ok pin_x pin_y
+    set taps {}
+    set target 0.0
+    foreach register $registers {
+        set path [clock_path [$register findITerm CLK]]
+        foreach net [lrange $path 1 4] { dict set taps [$net getName] $net }
+        set target [expr {$target + [get_property [pin_of [$register findITerm CLK]] arrival_max_rise]}]
+    }
+    set target [expr {$target / [llength $registers]}]
+    foreach net $inner_nets {
+        if {[driver $net] eq ""} continue
+        lassign [[driver $net] getAvgXY] ok x y
+        if {(abs($x - $pin_x) + abs($y - $pin_y)) / double($dbu) <= $tap_reach} { dict set taps [$net getName] $net }
+    }
+
+    set tap_buffer [odb::dbInst_create $block [[ord::get_db] findMaster $tap_master] "[$macro getName]_clock_tap"]
+    set tap_net [odb::dbNet_create $block "[$macro getName]_clock_tap"]
+    $tap_buffer setLocation $pin_x $pin_y
+    $tap_buffer setPlacementStatus PLACED
+    [$tap_buffer findITerm Y] connect $tap_net
+
+    set best ""
+    dict for {name net} $taps {
+        foreach buffered {0 1} {
+            if {$buffered} {
+                [$tap_buffer findITerm A] connect $net
+                [$gate findITerm CLK] connect $tap_net
+            } else {
+                [$gate findITerm CLK] connect $net
+            }
+            estimate_parasitics -placement
+            set offset [expr {[get_property [pin_of [$macro findITerm clk]] arrival_max_rise] - $target}]
+            set slew [get_property [pin_of [$gate findITerm CLK]] slew_max]
+            if {$buffered} { set slew [expr {max($slew, [get_property [pin_of [$tap_buffer findITerm A]] slew_max])}] }
+            set cost [expr {($offset > 0 ? 2 * $offset : -$offset) + $buffered + ($slew > $tap_slew ? 1000 : 0)}]
+            if {$best eq "" || $cost < [lindex $best 0]} { set best [list $cost $net $buffered $offset $slew] }
+            [$gate findITerm CLK] disconnect
+            [$tap_buffer findITerm A] disconnect
+        }
+    }
+    lassign $best cost net buffered offset slew
+    if {$buffered} {
+        [$tap_buffer findITerm A] connect $net
+        [$gate findITerm CLK] connect $tap_net
+        lappend tap_buffers [$tap_buffer getName]
+    } else {
+        [$gate findITerm CLK] connect $net
+        odb::dbInst_destroy $tap_buffer
+        odb::dbNet_destroy $tap_net
+    }
+    puts [format "CTS %s on %s%s of %d taps: %+.1f ps from its %d pin registers (%.1f ps), slew %.1f ps" \
+        [$macro getName] [$net getName] [expr {$buffered ? " through a tap buffer" : ""}] [dict size $taps] \
+        $offset [llength $registers] $target $slew]
+}
+
+# The memory clock buffers and tap buffers stay as they are through repair.
+set_dont_touch [concat $memory_buffers $tap_buffers]
+detailed_placement
+
+# TIMING REPAIR
+# Port budgets count from the mean register arrival, so the constraints are read again on the built tree.
+set ::clock_tree_built 1
+read_sdc $func_sdc
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+puts [format "CTS before repair: setup wns %.1f ps, tns %.1f ps, hold wns %.1f ps" \
+    [sta::worst_slack -max] [sta::total_negative_slack -max] [sta::worst_slack -min]]
+
+repair_timing -setup
+
+# THRESHOLD BUDGET
+# SLVT may make up at most a quarter of the cells. Repair spends it freely, and then the SLVT cells with the most
+# setup slack take their LVT twins until the share is back under the budget, which leaves room for later stages.
+# Clock cells keep theirs. From here on no cell becomes SLVT.
+set slvt_budget 0.24
+set slvt_guard  20.0            ;# ps of setup slack that a cell must have to be swapped
+
+proc slvt_cells {} {
+    set cells 0
+    set slvt {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        set name [[$inst getMaster] getName]
+        if {![regexp {_ASAP7_75t_(SL|L|R)$} $name -> flavor] || [regexp {^(TAPCELL|FILLER|DECAP)} $name]} continue
+        incr cells
+        if {$flavor eq "SL"} { lappend slvt $inst }
+    }
+    list $cells $slvt
+}
+
+lassign [slvt_cells] cells slvt
+set excess [expr {[llength $slvt] - int($slvt_budget * $cells)}]
+if {$excess > 0} {
+    set ranked {}
+    foreach inst $slvt {
+        set slack 1e9
+        foreach iterm [$inst getITerms] {
+            if {![$iterm isOutputSignal]} continue
+            set pin [sta::find_pin "[$inst getName]/[[$iterm getMTerm] getName]"]
+            if {[sta::is_clock $pin]} { set slack -1e9 }
+            set slack [expr {min($slack, [get_property $pin slack_max])}]
+        }
+        if {$slack >= $slvt_guard} { lappend ranked [list $slack $inst] }
+    }
+    set swapped 0
+    foreach entry [lsort -real -decreasing -index 0 $ranked] {
+        if {$swapped >= $excess} break
+        set inst [lindex $entry 1]
+        replace_cell [$inst getName] [regsub {_SL$} [[$inst getMaster] getName] _L]
+        incr swapped
+    }
+    puts "CTS swapped $swapped SLVT cells to LVT"
+}
+lassign [slvt_cells] cells slvt
+puts [format "CTS SLVT %d of %d cells (%.1f%%)" [llength $slvt] $cells [expr {100.0 * [llength $slvt] / $cells}]]
+set_dont_use [concat $dont_use_cells *_ASAP7_75t_SL]
+set_opt_config -keep_sizing_vt 1
+if {[sta::worst_slack -max] < 0} {
+    repair_timing -setup
+}
+
+set hold_margin 10
+repair_timing -hold -hold_margin $hold_margin
+detailed_placement
+check_placement
+
+# TIMING
+estimate_parasitics -placement
+set timing_report $flow_dir/6_cts.timing.txt
+set file [open $timing_report w]
+puts $file [format "setup wns %.1f ps" [sta::worst_slack -max]]
+puts $file [format "setup tns %.1f ps" [sta::total_negative_slack -max]]
+puts $file [format "hold wns %.1f ps" [sta::worst_slack -min]]
+puts $file [format "hold tns %.1f ps" [sta::total_negative_slack -min]]
+close $file
+report_checks -path_delay max -group_path_count 3 -format full_clock_expanded >> $timing_report
+report_checks -path_delay min -group_path_count 3 -format full_clock_expanded >> $timing_report
+report_clock_latency >> $timing_report
+report_wns
+report_tns
+report_worst_slack -min
+report_design_area
+
+save_stage 6_cts

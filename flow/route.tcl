@@ -1,0 +1,97 @@
+source flow/settings/common.tcl
+source flow/settings/place.tcl
+
+# CORNERS
+define_corners slow fast
+foreach lib $slow_libs {
+    read_liberty -corner slow $lib
+}
+foreach lib [string map {_SS_ _FF_} $slow_libs] {
+    read_liberty -corner fast $lib
+}
+read_lef $tech_lef
+foreach lef $cell_lefs {
+    read_lef $lef
+}
+foreach macro $macro_masters {
+    read_lef $platform_dir/lef/$macro.lef
+}
+read_db $flow_dir/6_cts.odb
+set ::clock_tree_built 1
+read_sdc $func_sdc
+set_propagated_clock [all_clocks]
+source $platform_dir/setRC.tcl
+set_routing_layers -signal $signal_layers -clock $clock_layers
+
+# No cell becomes SLVT after the tree stage, which left the share under its budget.
+set_dont_use [concat $dont_use_cells *_ASAP7_75t_SL]
+set_opt_config -keep_sizing_vt 1
+
+proc timing_line {stage} {
+    format "%s: setup wns %.1f ps, tns %.1f ps, hold wns %.1f ps, tns %.1f ps" $stage \
+        [sta::worst_slack -max] [sta::total_negative_slack -max] [sta::worst_slack -min] [sta::total_negative_slack -min]
+}
+
+# GLOBAL ROUTE
+set layer_adjustment  0.25
+set congestion_report $flow_dir/7_route.congestion.rpt
+set_global_routing_layer_adjustment $signal_layers $layer_adjustment
+if {[catch {global_route -congestion_report_file $congestion_report} message]} {
+    puts "ROUTE global route overflows: $message"
+    puts "ROUTE congestion markers in $congestion_report"
+    save_stage 7_groute_overflow
+    exit 1
+}
+
+# REPAIR ON GLOBAL ROUTES
+set hold_margin 10
+estimate_parasitics -global_routing
+puts "ROUTE [timing_line {global route}]"
+global_route -start_incremental
+repair_timing -setup
+repair_timing -hold -hold_margin $hold_margin
+detailed_placement
+check_placement
+global_route -end_incremental
+estimate_parasitics -global_routing
+puts "ROUTE [timing_line {global route, repaired}]"
+
+# Detailed routing starts only from a clean global route with timing nearly met.
+set setup_gate -14.0            ;# 2% of the core period
+set hold_gate  0.0
+if {[sta::worst_slack -max] < $setup_gate || [sta::worst_slack -min] < $hold_gate} {
+    puts "ROUTE timing too far from met after global route; detailed routing not started"
+    save_stage 7_groute_timing
+    exit 1
+}
+
+# DETAILED ROUTE
+lassign [split $signal_layers -] bottom_layer top_layer
+set route_args [list -bottom_routing_layer $bottom_layer -top_routing_layer $top_layer -or_seed 1]
+set extract_args [list -ext_model_file $platform_dir/rcx_patterns.rules]
+detailed_route {*}$route_args
+extract_parasitics {*}$extract_args -for_timing
+puts "ROUTE [timing_line {detailed route}]"
+
+# REPAIR ON EXTRACTED WIRES
+set routed_hold_margin 5
+if {[sta::worst_slack -max] < 0 || [sta::worst_slack -min] < 0} {
+    repair_routed_timing -hold_margin $routed_hold_margin -extract_args $extract_args -route_args $route_args
+    puts "ROUTE [timing_line {detailed route, repaired}]"
+}
+
+set drc_report $flow_dir/7_route.drc.rpt
+detailed_route -check_only -output_drc $drc_report
+set violations [detailed_route_num_drvs]
+puts "ROUTE $violations router violations, [check_wiring] wiring faults"
+save_stage 7_route
+
+# TIMING
+set timing_report $flow_dir/7_route.timing.txt
+set file [open $timing_report w]
+puts $file [timing_line {detailed route}]
+puts $file "router violations $violations"
+close $file
+report_checks -path_delay max -group_path_count 3 -format full_clock_expanded >> $timing_report
+report_checks -path_delay min -group_path_count 3 -format full_clock_expanded >> $timing_report
+report_design_area

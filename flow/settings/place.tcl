@@ -1,0 +1,12 @@
+# GLOBAL PLACEMENT
+set place_density   0.70
+set dont_use_cells  {DFFHQx4_* DFFLQ* DFFASRHQN* DHL* DLL* ICG* SDFL* *x1p*_ASAP7* *xp*_ASAP7*}
+
+# REPAIR
+set repair_slew_margin 20
+set repair_cap_margin  20
+
+# REPORTS
+set channel_report  $flow_dir/5_place.channels.txt
+set timing_report   $flow_dir/5_place.timing.txt
+set congestion_file $flow_dir/5_place.congestion.rpt
