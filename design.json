@@ -62,8 +62,18 @@
     ],
     "seconds": null,
     "plusargs": [
-      "+test=workload"
-    ]
+      "+test=workload",
+      "+test=solve",
+      "+test=config",
+      "+test=backpressure",
+      "+test=core_reset",
+      "+test=cdc_reset",
+      "+test=kernel",
+      "+test=registers",
+      "+test=skip",
+      "+test=random_start +seed=1"
+    ],
+    "timescale": "1ns/1ps"
   },
   "spec": "doc/specification.rst",
   "model": "model/lds_model.py",
