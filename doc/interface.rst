@@ -168,9 +168,19 @@ buffers are freed and the newer frame's field can be built. A sof that ends a
 pass early ends it in the same way. Unity gain passes every pixel unchanged. A frame passed at unity takes its size from the committed set at its
 sof beat; every other frame from its own tap frame's set.
 
+The pixel input looks at each offered beat before it raises `pix_in_ready`.
+A sof after a complete frame, or the first sof after a reset, therefore waits
+outside the block, with ready low, until the sequencer has decided; this takes
+about 5 cycles when the field is ready. Between frames and after a reset, beats
+that are not a sof are taken and dropped one every three cycles. A sof that
+cuts a frame short cannot be foreseen: it is taken, and it waits inside while
+the block decides, with ready low from the next cycle.
+
 Each output beat appears in the same order as the input beats. Pixel in to
 pixel out is at most 32 `core_clk` cycles when `pix_out_ready` is high (the
-bench measures it as `pixel_latency`). `pix_out_ready` low stalls the pass; no
+bench measures it as `pixel_latency`). The one exception is the first beat of
+a frame whose sof cut the previous frame short: its wait inside counts, 32 to
+34 cycles when the field is ready and longer when it is not. `pix_out_ready` low stalls the pass; no
 beat is lost or repeated.
 
 Laser link

@@ -82,12 +82,14 @@ module lds_pixel_in
     in_beat <= {pix_in_frame, pix_in_sub, pix_in_eol, pix_in_sof, pix_in_data};
   end
 
+  logic       in_sof;
+  logic [1:0] in_frame;
+
   assign arrived = in_valid & ready_sent;
+  assign in_sof = in_beat[144];
+  assign in_frame = in_beat[148:147];
 
   // SKID BUFFER
-  // A beat that the head cannot take goes into the skid buffer. Ready is
-  // registered, so it allows for the beat in the port register and the one
-  // that the present ready may still bring.
   logic [BEAT_BITS-1:0] skid_beat [2];
   logic [1:0]           skid_count;
   logic                 skid_read;
@@ -127,15 +129,72 @@ module lds_pixel_in
     end
   end
 
-  // With fewer than four lanes a beat takes two cycles, so ready is high at most
-  // every other cycle and beats do not queue up in front of the lanes.
-  logic ready_next;
+  logic [143:0] head_data;
+  logic         head_sof;
+  logic         head_eol;
+  logic         head_sub;
+  logic [1:0]   head_frame;
 
-  if (LANES == 4) begin : gen_ready_full
-    assign ready_next = (skid_count_next == 2'd0) | ((skid_count_next == 2'd1) & ~pix_in_ready);
-  end else begin : gen_ready_half
-    assign ready_next = (skid_count_next == 2'd0) & ~pix_in_ready;
+  assign {head_frame, head_sub, head_eol, head_sof, head_data} = head_beat;
+
+  // PORT MODE
+  // The port flops capture the pins every cycle, so a beat that was offered and
+  // not taken can be looked at before ready rises. Between frames each offered
+  // beat is looked at first: a sof then waits outside with ready low until the
+  // sequencer grants it, and any other beat is taken alone and dropped. Within
+  // a granted frame the port counts the beats and lowers ready after the last.
+  typedef enum logic [1:0] {
+    PORT_SEEK,      // between frames, one beat at a time
+    PORT_WAIT,      // sof offered, ready low until its grant
+    PORT_FRAME,     // beats of the granted frame
+    PORT_HOLD       // sof taken inside (early or unforeseen), ready low until its grant
+  } port_mode_t;
+
+  port_mode_t  port_mode;
+  logic        port_loading;     // count loads in this cycle
+  logic        port_first;       // the granted sof is still outside
+  logic [22:0] port_left;        // beats of the frame not yet taken
+  logic [1:0]  port_taken;       // beats taken since the last sof, saturating
+  logic [12:0] frame_units;      // (W / 128) (H / 16), units of 1,024 beats
+  logic [1:0]  wait_frame;
+  logic        settled;
+  logic        look;
+  logic        unplanned_sof;
+  logic        more_left;
+  logic        seek_take;
+  logic        frame_open;
+  logic        room;
+  logic        ready_next;
+
+  // The beat in the port flops was offered, not taken, and is not being taken now.
+  assign look = in_valid & ~ready_sent & ~pix_in_ready;
+  assign unplanned_sof = arrived & in_sof & ~((port_mode == PORT_FRAME) & port_first);
+  assign seek_take = (port_mode == PORT_SEEK) & look & ~in_sof;
+
+  // Ready is registered: one beat may still arrive on the present ready.
+  always_comb begin
+    case ({arrived, pix_in_ready})
+      2'b00:   more_left = port_left != '0;
+      2'b11:   more_left = port_left > 23'd2;
+      default: more_left = port_left > 23'd1;
+    endcase
   end
+
+  // A frame's beats are taken only once the context of the frame before has
+  // settled, so that a sof which cuts this frame short can be granted at once.
+  assign frame_open = (port_mode == PORT_FRAME) & settled & (port_loading | more_left);
+
+  // With fewer than four lanes a beat takes two cycles, so ready is high at most
+  // every other cycle and beats do not queue up in front of the lanes. Ready
+  // also allows for the beat in the port flops and the one that the present
+  // ready may still bring.
+  if (LANES == 4) begin : gen_room_full
+    assign room = (skid_count_next == 2'd0) | ((skid_count_next == 2'd1) & ~pix_in_ready);
+  end else begin : gen_room_half
+    assign room = (skid_count_next == 2'd0) & ~pix_in_ready;
+  end
+
+  assign ready_next = room & ~unplanned_sof & (frame_open | seek_take);
 
   always_ff @(posedge clk) begin
     if (rst_early) begin
@@ -153,18 +212,71 @@ module lds_pixel_in
     end
   end
 
-  logic [143:0] head_data;
-  logic         head_sof;
-  logic         head_eol;
-  logic         head_sub;
-  logic [1:0]   head_frame;
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      port_mode <= PORT_SEEK;
+      port_loading <= 1'b0;
+      port_first <= 1'b0;
+      port_left <= '0;
+      port_taken <= '0;
+    end else begin
+      port_loading <= pass_sof_grant;
 
-  assign {head_frame, head_sub, head_eol, head_sof, head_data} = head_beat;
+      if (port_mode == PORT_WAIT) begin
+        port_taken <= '0;
+      end else if (arrived && in_sof) begin
+        port_taken <= 2'd1;
+      end else if (arrived && port_taken != 2'd3) begin
+        port_taken <= port_taken + 2'd1;
+      end
+
+      if (port_loading) begin
+        port_left <= {frame_units, 10'd0} - {21'd0, port_taken};
+      end else if (port_mode == PORT_FRAME && arrived && port_left != '0) begin
+        port_left <= port_left - 23'd1;
+      end
+
+      if (arrived) begin
+        port_first <= 1'b0;
+      end
+
+      if (pass_sof_grant) begin
+        port_mode <= PORT_FRAME;
+        port_first <= port_mode == PORT_WAIT;
+      end else if (unplanned_sof) begin
+        port_mode <= PORT_HOLD;
+      end else begin
+        case (port_mode)
+          PORT_SEEK: begin
+            if (look && in_sof) begin
+              port_mode <= PORT_WAIT;
+            end
+          end
+          PORT_FRAME: begin
+            if (arrived && !port_loading && port_left == 23'd1) begin
+              port_mode <= PORT_SEEK;
+            end
+          end
+          default: begin
+          end
+        endcase
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (port_mode == PORT_SEEK && look && in_sof) begin
+      wait_frame <= in_frame;
+    end
+    if (pass_sof_grant) begin
+      frame_units <= {8'd0, grant_beats[9:5]} * {5'd0, grant_height[11:4]};
+    end
+  end
 
   // FRAME STATE
   typedef enum logic [1:0] {
     IDLE,       // dropping beats until a sof
-    REQUEST,    // sof held until the sequencer decides
+    REQUEST,    // sof outside or inside until the sequencer decides
     ACTIVE,
     FLUSH       // frame ended, waiting for the field reads to finish
   } state_t;
@@ -176,7 +288,6 @@ module lds_pixel_in
   logic [9:0]  last_beat;       // W / 4 - 1
   logic [11:0] last_line;       // H - 1
   logic [4:0]  settle_count [2]; // advances since the last frame of each context ended
-  logic        settled;
   logic        context_select;
 
   assign settled = settle_count[~context_select] == 5'(SETTLE);
@@ -204,8 +315,12 @@ module lds_pixel_in
   logic drop_beat;
   logic early_end;
   logic issue_beat;
+  logic request_inside;
+  logic request_outside;
 
   assign drop_beat = (state == IDLE) & head_valid & ~head_sof;
+  assign request_inside = (state == IDLE) & head_valid & head_sof & settled;
+  assign request_outside = (state == IDLE) & ~head_valid & (port_mode == PORT_WAIT) & settled;
   assign early_end = (state == ACTIVE) & head_valid & head_sof & started;
   assign issue_beat = (state == ACTIVE) & head_valid & ~(head_sof & started) & advance & ~rest_valid
                     & (~column_start | frame_unity | window_ready);
@@ -246,7 +361,7 @@ module lds_pixel_in
 
       case (state)
         IDLE: begin
-          if (head_valid && head_sof && settled) begin
+          if (request_inside || request_outside) begin
             state <= REQUEST;
             pass_sof_request <= 1'b1;
           end
@@ -288,10 +403,14 @@ module lds_pixel_in
   // FRAME SETTINGS
   // Each grant writes the context that the frame before last used. Its request
   // waits until SETTLE advances after that frame's end, when its last beat has
-  // left the lane stage that reads the context.
+  // left the lane stage that reads the context. The port takes no beat of a
+  // frame before the same point for the frame before it, so this wait falls
+  // in front of the port and not on a sof already taken.
   always_ff @(posedge clk) begin
-    if (state == IDLE && head_valid && head_sof) begin
+    if (request_inside) begin
       pass_sof_frame <= head_frame;
+    end else if (request_outside) begin
+      pass_sof_frame <= wait_frame;
     end
     if (state == REQUEST && pass_sof_grant) begin
       frame_unity <= pass_unity;
@@ -480,5 +599,9 @@ module lds_pixel_in
     else $error("lds_pixel_in: grant without a request");
   assert property (@(posedge clk) disable iff (rst) arrived |-> skid_count != 2'd2 || head_take)
     else $error("lds_pixel_in: skid buffer overflow");
+  assert property (@(posedge clk) disable iff (rst) (port_mode == PORT_FRAME && arrived && !port_loading) |-> port_left != '0)
+    else $error("lds_pixel_in: beat taken past the frame count");
+  assert property (@(posedge clk) disable iff (rst) (port_mode == PORT_WAIT || port_mode == PORT_HOLD) |-> !ready_next)
+    else $error("lds_pixel_in: ready raised for a sof without its grant");
 
 endmodule

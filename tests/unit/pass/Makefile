@@ -15,7 +15,8 @@ VECTORS := $(BUILD)/pass/$(SUITE)
 .PHONY: all run vectors lane
 
 # Every lane count on both suites, with input gaps, output stalls, slow grants
-# and a core reset in traffic, then the lane over every field level.
+# and a core reset in traffic, then the lane over every field level. Grants
+# 300 cycles late show that a sof waits outside for its grant.
 all:
 	$(MAKE) lane
 	for lanes in 4 2 3; do \
@@ -26,6 +27,8 @@ all:
 	  $(MAKE) run LANES=$$lanes SUITE=protocol GAP=40 STALL=50 GRANT=2 SEED=12 || exit 1; \
 	  $(MAKE) run LANES=$$lanes SUITE=protocol GAP=10 STALL=10 SEED=13 RESET=4500 || exit 1; \
 	  $(MAKE) run LANES=$$lanes SUITE=protocol SEED=14 RESET=500 || exit 1; \
+	  $(MAKE) run LANES=$$lanes SUITE=protocol GRANT=300 SEED=15 || exit 1; \
+	  $(MAKE) run LANES=$$lanes SUITE=small GAP=30 GRANT=300 SEED=16 || exit 1; \
 	done
 run: $(OBJ)/Vpass_tb $(VECTORS)/sizes.txt
 	cd $(ROOT) && $(OBJ)/Vpass_tb +suite=$(VECTORS) +gap=$(GAP) +stall=$(STALL) +grant_delay=$(GRANT) +seed=$(SEED) +reset_at=$(RESET) | tee $(OBJ)/run_$(SUITE).log

@@ -9,6 +9,7 @@ module pass_tb
   localparam int MAX_BEATS = 1 << 21;
   localparam int MAX_PASSES = 16;
   localparam int PLAN_FIELDS = 8;     // width height norm unity frame sent extra format
+  localparam int LATENCY_LIMIT = 32;
 
   logic clk;
   logic rst = 1'b1;
@@ -166,6 +167,7 @@ module pass_tb
   bit  pass_open = 1'b0;
   int  dropped_count = 0;
   int  format_count = 0;
+  int  grant_count = 0;     // grants since the last reset
 
   function automatic int plan_value(input int number, input int field);
     return plan[number * PLAN_FIELDS + field];
@@ -175,6 +177,10 @@ module pass_tb
     int start = 0;
     for (int p = 0; p < number; p++) start += plan_value(p, 5) + plan_value(p, 6);
     return start;
+  endfunction
+
+  function automatic bit pass_cut(input int number);
+    return plan_value(number, 5) < plan_value(number, 0) * plan_value(number, 1) / 2;
   endfunction
 
   function automatic int pass_output_start(input int number);
@@ -189,6 +195,7 @@ module pass_tb
     if (rst) begin
       wait_count <= 0;
       pass_open <= 1'b0;
+      grant_count <= 0;
       if (reset_pass >= 0) begin
         granted <= reset_pass + 1;
       end
@@ -227,6 +234,7 @@ module pass_tb
           pass_cfg.field_norm <= 16'(plan_value(granted, 2));
           pass_cfg.iterations <= 4'd8;
           granted <= granted + 1;
+          grant_count <= grant_count + 1;
           pass_open <= 1'b1;
           wait_count <= 0;
         end
@@ -236,15 +244,48 @@ module pass_tb
 
   // PIXEL INPUT
   // Inputs change on the falling edge; a transfer is counted on the rising edge.
+  // A sof that follows a complete frame, or the first after a reset, must wait
+  // outside for its grant. A sof that cuts the frame before short is taken
+  // before its grant, and the beats taken with it wait inside.
   int in_index = 0;
+  int in_pass = 0;
+  int sof_count = 0;        // sofs taken since the last reset
   int accept_cycle [$];
+  bit accept_held [$];
+  int pass_first_in [MAX_PASSES];
+  int pass_last_in [MAX_PASSES];
+  int early_sofs = 0;
 
   always @(posedge clk) begin
     if (rst) begin
       accept_cycle.delete();
+      accept_held.delete();
+      sof_count <= 0;
     end else if (pix_in_valid && pix_in_ready) begin
-      if (input_beat[in_index][149] && in_index >= skip_until) begin
+      automatic int number = in_pass;
+      automatic bit emits = input_beat[in_index][149] && in_index >= skip_until;
+      automatic bit early;
+      while (number + 1 < pass_count && in_index >= pass_input_start(number + 1)) number++;
+      in_pass <= number;
+      if (emits && pix_in_sof) begin
+        early = number > 0 && pass_cut(number - 1) && reset_pass != number - 1;
+        if (early) begin
+          early_sofs++;
+          if (grant_count != sof_count) begin
+            $display("FAIL cycle %0d: early sof of pass %0d taken after a grant", cycle, number);
+            errors++;
+          end
+        end else if (grant_count != sof_count + 1) begin
+          $display("FAIL cycle %0d: sof of pass %0d taken before its grant", cycle, number);
+          errors++;
+        end
+        sof_count <= sof_count + 1;
+      end
+      if (emits) begin
         accept_cycle.push_back(cycle);
+        accept_held.push_back(grant_count < sof_count + int'(pix_in_sof));
+        if (pix_in_sof) pass_first_in[number] = cycle;
+        pass_last_in[number] = cycle;
       end
       in_index <= in_index + 1;
     end
@@ -264,6 +305,7 @@ module pass_tb
   int out_index = 0;
   int latency_max = 0;
   int latency_first_max = 0;
+  int latency_held_max = 0;
   int latency_sum = 0;
   int latency_count = 0;
 
@@ -284,10 +326,18 @@ module pass_tb
         errors++;
       end
       latency = cycle - accept_cycle.pop_front();
-      latency_sum += latency;
-      latency_count++;
-      if (latency > latency_max) latency_max = latency;
-      if (pix_out_sof && latency > latency_first_max) latency_first_max = latency;
+      if (accept_held.pop_front()) begin
+        if (latency > latency_held_max) latency_held_max = latency;
+      end else begin
+        latency_sum += latency;
+        latency_count++;
+        if (latency > latency_max) latency_max = latency;
+        if (pix_out_sof && latency > latency_first_max) latency_first_max = latency;
+        if (stall_percent == 0 && latency > LATENCY_LIMIT) begin
+          $display("FAIL cycle %0d: beat %0d took %0d cycles from input to output", cycle, out_index, latency);
+          errors++;
+        end
+      end
       if (pix_out_sof) $display("first beat of frame %0d: latency %0d", pix_out_frame, latency);
       out_index <= out_index + 1;
     end
@@ -396,8 +446,29 @@ module pass_tb
       errors++;
     end
 
+    // One beat per cycle with four lanes, one per two cycles with fewer.
+    if (gap_percent == 0 && stall_percent == 0) begin
+      automatic int cycles_per_beat = (LANES == 4) ? 1 : 2;
+      automatic int widest = -1;
+      for (int p = 0; p < pass_count; p++) begin
+        automatic int span = pass_last_in[p] - pass_first_in[p] + 1;
+        automatic int beats = plan_value(p, 5);
+        if (pass_cut(p) || p == reset_pass || (p > 0 && pass_cut(p - 1)) || beats < 64) continue;
+        if (widest < 0 || beats > plan_value(widest, 5)) widest = p;
+        if (span > cycles_per_beat * beats + 4) begin
+          $display("FAIL: pass %0d took %0d input beats in %0d cycles", p, beats, span);
+          errors++;
+        end
+      end
+      if (widest >= 0) begin
+        $display("input rate: pass %0d, %0d beats in %0d cycles", widest, plan_value(widest, 5),
+                 pass_last_in[widest] - pass_first_in[widest] + 1);
+      end
+    end
+
     $display("pixel latency: max %0d, first beat of a frame max %0d, mean %0.2f cycles (%0d beats, %0d cycles)",
              latency_max, latency_first_max, real'(latency_sum) / real'(latency_count > 0 ? latency_count : 1), latency_count, cycle);
+    $display("beats held inside behind %0d early sofs: latency max %0d", early_sofs, latency_held_max);
     if (errors == 0) begin
       $display("UNIT PASS");
     end else begin
