@@ -45,7 +45,12 @@ set_layout_estimate -figures [list leak_price $::env(LEAK_PRICE)]
 
 read_sdc -read_dir /opt/signoff $::env(SYNTH_SDC)
 
-synthesize -effort $::env(SYNTH_EFFORT)
+# Stage files guide the equivalence check and leave the netlist as it is.
+set stage_options {}
+if {[info exists ::env(SYNTH_STAGES)] && $::env(SYNTH_STAGES) ne ""} {
+    lappend stage_options -stages $::env(SYNTH_STAGES)
+}
+synthesize -effort $::env(SYNTH_EFFORT) {*}$stage_options
 
 # REPORTS
 report_results > $out_dir/results.txt
