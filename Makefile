@@ -91,4 +91,41 @@ doc/layout_placed.png: $(FLOW_DIR)/5_place.def flow/picture.tcl
 
 versions:
 	@$(TOOL_VERSIONS)
+
+# NETLIST AND RESET CHECKS
+# The checks read the last layout of the flow. LAST_STAGE names it, and moves on as the back end grows.
+LAST_STAGE   ?= 5_place
+VERIFY_DIR   ?= build/verify
+LAST_NETLIST := $(VERIFY_DIR)/$(LAST_STAGE).v
+
+$(LAST_NETLIST): $(FLOW_DIR)/$(LAST_STAGE).odb flow/write_netlist.tcl
+	@mkdir -p $(@D)
+	NETLIST_ODB=$< NETLIST_FILE=$@ $(call layout,flow/write_netlist.tcl,$(VERIFY_DIR)/$(LAST_STAGE).netlist.log) > /dev/null
+
+# The kit models each cell in its RVT variant only. The netlist also holds LVT and SLVT cells of the same
+# function, so these take renamed copies made under build/ at run time.
+KIT_MODEL_DIR    := $(PLATFORM_DIR)/verilog/stdcell
+KIT_MODELS       := $(addprefix $(KIT_MODEL_DIR)/asap7sc7p5t_,AO_RVT_TT_201020.v INVBUF_RVT_TT_201020.v \
+                    OA_RVT_TT_201020.v SEQ_RVT_TT_220101.v SIMPLE_RVT_TT_201020.v)
+KIT_MODEL_COPIES := $(foreach flavor,L SL,$(patsubst $(KIT_MODEL_DIR)/%.v,$(VERIFY_DIR)/cells/%_$(flavor).v,$(KIT_MODELS)))
+SRAM_MODELS      := $(addprefix sram/,$(addsuffix .v,$(MACROS)))
+
+$(VERIFY_DIR)/cells/%_L.v: $(KIT_MODEL_DIR)/%.v
+	@mkdir -p $(@D)
+	sed 's/_ASAP7_75t_R\b/_ASAP7_75t_L/g' $< > $@
+
+$(VERIFY_DIR)/cells/%_SL.v: $(KIT_MODEL_DIR)/%.v
+	@mkdir -p $(@D)
+	sed 's/_ASAP7_75t_R\b/_ASAP7_75t_SL/g' $< > $@
+
+include tools/sim.mk
+include tools/equiv.mk
+include tests/scan/scan.mk
+include tests/reset_x/reset_x.mk
 include flow/backend.mk
+
+# CONTINUOUS INTEGRATION
+# The README's test command; tests/ci.sh lists the steps.
+.PHONY: ci
+ci:
+	bash tests/ci.sh

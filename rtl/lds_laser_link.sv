@@ -145,17 +145,21 @@ module lds_laser_link (
   always_ff @(posedge clk) begin
     if (load_word) begin
       laser_data <= queue_data[queue_read];
-      laser_last <= queue_last[queue_read];
     end
   end
 
+  // laser_last is a control output, so it is reset with laser_valid.
   always_ff @(posedge clk) begin
     if (rst) begin
       laser_valid <= 1'b0;
+      laser_last <= 1'b0;
       link_done <= 1'b0;
     end else begin
       if (output_take) begin
         laser_valid <= (queue_count != 3'd0);
+      end
+      if (load_word) begin
+        laser_last <= queue_last[queue_read];
       end
       link_done <= laser_valid & laser_ready & laser_last;
     end
