@@ -31,6 +31,13 @@ step signoff-function signoff run signoff/capricorn_lds.toml --only lock,design,
 step flow make flow
 step floorplan-check-selftest make check-floorplan-selftest
 
+# OWN CHECKS ON THE LAST NETLIST
+step scan-sim make scan-sim
+step scan-sim-selftest make scan-sim-selftest
+step reset-x make reset-x
+step reset-x-selftest make reset-x-selftest
+step eqcheck make eqcheck
+
 # SIGN-OFF: EARLY CHECKS ON THE PLACED LAYOUT
 step signoff-early signoff run signoff/capricorn_lds.toml --early build/flow/5_place.def --out build/ci/signoff-early
 
