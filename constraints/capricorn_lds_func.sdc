@@ -6,6 +6,11 @@ set_clock_uncertainty -hold 8 [get_clocks core_clk]
 create_clock -name fabric_clk -period 2500 [get_ports fabric_clk]
 set_clock_uncertainty 75 [get_clocks fabric_clk]
 
+# MODE
+# Functional operation: test_mode is static and low, so the reset synchronizers are never bypassed. The bypass
+# from the reset pins through test_mode is timed in the shift mode, where test_mode is high.
+set_case_analysis 0 [get_ports test_mode]
+
 # DERATES
 set_timing_derate -early 0.95 -cell_delay
 set_timing_derate -late 1.05 -cell_delay
@@ -61,15 +66,15 @@ set_output_delay {*}$fabric_edge -max 1250 $ahb_outputs
 set_output_delay {*}$fabric_edge -min 0 $ahb_outputs
 
 # RESETS AND TEST CONTROLS
-# The reset pins are asynchronous. They reach the reset synchronizers and, through the test-mode bypass,
-# the synchronous resets, so those paths are held to one core cycle and get no hold check.
+# The reset pins are asynchronous and reach only the first stage of the reset synchronizers in this mode,
+# so those paths are held to one core cycle and get no hold check.
 set_max_delay 714 -ignore_clock_latency -from [get_ports {core_rst_n fabric_rst_n}]
 set_false_path -hold -from [get_ports {core_rst_n fabric_rst_n}]
 
-# test_mode and scan_en are static in functional operation, but are not held by case analysis here so that
-# the flow also repairs the shift paths. They are bounded to one core cycle like the resets.
-set_max_delay 714 -ignore_clock_latency -from [get_ports {test_mode scan_en}]
-set_false_path -hold -from [get_ports {test_mode scan_en}]
+# scan_en is static in functional operation, but is not held by case analysis here so that the flow also
+# repairs the shift paths. It is bounded to one core cycle like the resets.
+set_max_delay 714 -ignore_clock_latency -from [get_ports scan_en]
+set_false_path -hold -from [get_ports scan_en]
 
 # The scan chain ports carry nothing in functional operation. They are bounded to one core cycle so that
 # no endpoint is left open; their budgets are those of the shift mode.

@@ -24,7 +24,7 @@ $(FLOW_DIR)/6_cts.def: $(FLOW_DIR)/6_cts.odb
 $(FLOW_DIR)/7_route.def: $(FLOW_DIR)/7_route.odb
 
 # CLOCK REPORT
-# Insertion, port-register spread and clock slew at every corner and mode; a miss fails the target.
+# Insertion, port-register spread and clock slew at every corner and mode. A miss fails the target.
 CLOCK_STAGE   ?= 8_final
 CLOCK_CORNERS := slow typical fast
 CLOCK_MODES   := func shift
@@ -36,7 +36,7 @@ $(FLOW_DIR)/clock_$(CLOCK_STAGE)_%.txt: $(FLOW_DIR)/$(CLOCK_STAGE).odb $(STAMPS)
 	CLOCK_STAGE=$(CLOCK_STAGE) CLOCK_CORNER=$(word 1,$(subst _, ,$*)) CLOCK_MODE=$(word 2,$(subst _, ,$*)) \
 	$(call layout,flow/clock_report.tcl,$(FLOW_DIR)/clock_$(CLOCK_STAGE)_$*.log) > /dev/null \
 	|| { grep '^CLOCK' $(FLOW_DIR)/clock_$(CLOCK_STAGE)_$*.log | tail -25; exit 1; }
-	@sed -n 2,4p $@
+	@sed -n 2,5p $@
 
 # The report must fail, with its own verdict, on a memory clock behind a weak buffer and on a port register
 # clocked late.

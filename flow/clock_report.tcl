@@ -116,14 +116,14 @@ set port_registers {}
 foreach path [find_timing_paths -from [all_inputs] -path_delay max -group_path_count 1000000 \
                   -endpoint_path_count 1 -unique_paths_to_endpoint] {
     set clock [get_property $path startpoint_clock]
-    if {$clock eq "" || [get_property $path endpoint_clock] eq ""} continue
+    if {$clock eq "" || [get_property $path endpoint_clock] eq "" || [[get_property $path endpoint] is_top_level_port]} continue
     set inst [get_full_name [get_property [get_property $path endpoint] instance]]
     dict set port_registers [get_name $clock] $inst 1
 }
 foreach path [find_timing_paths -to [all_outputs] -path_delay max -group_path_count 1000000 \
                   -endpoint_path_count 1 -unique_paths_to_endpoint] {
     set clock [get_property $path endpoint_clock]
-    if {$clock eq "" || [get_property $path startpoint_clock] eq ""} continue
+    if {$clock eq "" || [get_property $path startpoint_clock] eq "" || [[get_property $path startpoint] is_top_level_port]} continue
     set inst [get_full_name [get_property [get_property $path startpoint] instance]]
     dict set port_registers [get_name $clock] $inst 1
 }
@@ -141,7 +141,8 @@ proc line {text} {
     puts "CLOCK $text"
 }
 line "clock report of $stage at the $corner corner in $mode mode"
-line [format "%-12s %7s %9s %9s %8s %9s %9s %8s %9s %9s" clock sinks first_ps last_ps memories mem_ps ports mean_ps spread_ps slew_ps]
+line "insertion is the late arrival with derates; port registers count at the midpoint of early and late"
+line [format "%-12s %7s %9s %9s %8s %9s %9s %8s %9s %9s" clock sinks min_ps max_ps memories memory_ps port_regs mean_ps spread_ps slew_ps]
 
 foreach clock [dict keys $trees] {
     lassign [dict get $trees $clock] tree_pins registers memories
@@ -190,7 +191,7 @@ foreach clock [dict keys $trees] {
     set spread 0.0
     if {[dict size $port_times]} {
         set mean [expr {[tcl::mathop::+ {*}[dict values $port_times]] / [dict size $port_times]}]
-        # Shift mode has budgets of a fifth of its period; there the sign-off bar of 5% of the period stands.
+        # Shift-mode ports have budgets of a fifth of the period, so there the sign-off bar of 5% of the period stands.
         set limit [expr {$mode eq "func" ? $spread_limit : 0.05 * $period}]
         dict for {pin time} $port_times {
             set spread [expr {max($spread, abs($time - $mean))}]

@@ -1,13 +1,15 @@
 source flow/settings/common.tcl
 source flow/settings/place.tcl
 
-# CORNERS
-# Setup is repaired at the slow corner and hold at both.
+# CORNERS AND MODES
+# Both modes are timed at the slow and the fast corner. Setup is repaired at the slow corner and hold at both.
+set shift_sdc constraints/capricorn_lds_shift.sdc
+set fast_libs [string map {_SS_ _FF_} $slow_libs]
 define_corners slow fast
 foreach lib $slow_libs {
     read_liberty -corner slow $lib
 }
-foreach lib [string map {_SS_ _FF_} $slow_libs] {
+foreach lib $fast_libs {
     read_liberty -corner fast $lib
 }
 read_lef $tech_lef
@@ -18,7 +20,10 @@ foreach macro $macro_masters {
     read_lef $platform_dir/lef/$macro.lef
 }
 read_db $flow_dir/5_place.odb
-read_sdc $func_sdc
+read_sdc -mode func $func_sdc
+read_sdc -mode shift $shift_sdc
+define_scene slow_shift -mode shift -liberty $slow_libs
+define_scene fast_shift -mode shift -liberty $fast_libs
 source $platform_dir/setRC.tcl
 set_routing_layers -signal $signal_layers -clock $clock_layers
 set_dont_use $dont_use_cells
@@ -28,7 +33,7 @@ set dbu [$block getDefUnits]
 # Clock wires are priced as M5, where the trunk and the upper branches run.
 set_wire_rc -clock -layer M5
 
-# The driver of a net, through its output pin; empty for a port or an undriven net.
+# The output pin that drives a net, or empty for a port or an undriven net.
 proc driver {net} {
     foreach iterm [$net getITerms] {
         if {[$iterm isOutputSignal]} { return $iterm }
@@ -117,7 +122,8 @@ set die_mid_x [expr {([$die xMin] + [$die xMax]) / 2.0 / $dbu}]
 set die_mid_y [expr {([$die yMin] + [$die yMax]) / 2.0 / $dbu}]
 set trunk_buffer BUFx16f_ASAP7_75t_SL
 set clock_net [[$block findBTerm core_clk] getNet]
-set root [insert_buffer -buffer_cell $trunk_buffer -net [get_nets [$clock_net getName]] -location [list $die_mid_x 4.0] \
+set root_y [expr {[[$block getCoreArea] yMin] / double($dbu) + 4 * $row_height}]
+set root [insert_buffer -buffer_cell $trunk_buffer -net [get_nets [$clock_net getName]] -location [list $die_mid_x $root_y] \
     -buffer_name core_clk_root -net_name core_clk_trunk]
 set root [$block findInst [get_full_name $root]]
 set branch [insert_buffer -buffer_cell $trunk_buffer -net [get_nets [[[$root findITerm Y] getNet] getName]] \
@@ -133,9 +139,11 @@ foreach inst [list $root $branch] {
 # TREE
 set tree_buffers {BUFx4_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL}
 set root_buffer  BUFx16f_ASAP7_75t_SL
-set tree_skew    20
-set tree_slew    55
-clock_tree_synthesis -buf_list $tree_buffers -root_buf $root_buffer -max_skew $tree_skew -max_slew $tree_slew -distance_between_buffers 90
+set tree_skew    20            ;# ps, the builder's reserve for routing included
+set tree_slew    55            ;# ps at the register pins, slow corner
+set tree_reach   90            ;# um between tree cells at most, which keeps the edges on the long inner nets sharp
+clock_tree_synthesis -buf_list $tree_buffers -root_buf $root_buffer -max_skew $tree_skew -max_slew $tree_slew \
+    -distance_between_buffers $tree_reach
 report_cts
 
 # MEMORY CLOCK BUFFERS
@@ -249,8 +257,11 @@ detailed_placement
 # TIMING REPAIR
 # Port budgets count from the mean register arrival, so the constraints are read again on the built tree.
 set ::clock_tree_built 1
-read_sdc $func_sdc
-set_propagated_clock [all_clocks]
+foreach mode {shift func} {
+    read_sdc -mode $mode [expr {$mode eq "func" ? $func_sdc : $shift_sdc}]
+    set_mode $mode
+    set_propagated_clock [all_clocks]
+}
 estimate_parasitics -placement
 puts [format "CTS before repair: setup wns %.1f ps, tns %.1f ps, hold wns %.1f ps" \
     [sta::worst_slack -max] [sta::total_negative_slack -max] [sta::worst_slack -min]]

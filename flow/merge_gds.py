@@ -8,14 +8,14 @@ options = technology.load_layout_options
 config = options.lefdef_config
 config.lef_files = lef_files.split(",")
 config.read_lef_with_def = False
-config.macro_resolution_mode = 1
+config.macro_resolution_mode = 1         # LEF geometry although the SRAM LEFs name a FOREIGN cell
 options.lefdef_config = config
 
 layout = db.Layout()
 layout.read(def_file, options)
 top = layout.top_cell()
 
-# Standard cells come from the kit's layouts; vias and the black boxes keep what the DEF and LEF gave them.
+# Standard cells take the kit's layouts. Vias and the black boxes keep what the DEF and LEF gave them.
 boxes = set(black_boxes.split(","))
 for cell in layout.each_cell():
     if cell.cell_index() != top.cell_index() and cell.name not in boxes and not cell.name.startswith("VIA"):

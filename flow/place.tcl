@@ -24,6 +24,12 @@ buffer_ports -inputs -outputs
 repair_tie_fanout
 repair_design -slew_margin $repair_slew_margin -cap_margin $repair_cap_margin
 
+# Setup repair at the slow corner keeps a margin in hand for the clock tree and the routes. The scan_en tree
+# is held through it for the same reason as through timing-driven placement.
+foreach net $scan_tree_nets { $net setDoNotTouch 1 }
+repair_timing -setup -setup_margin $repair_setup_margin
+foreach net $scan_tree_nets { $net setDoNotTouch 0 }
+
 # LEGALIZE
 detailed_placement
 improve_placement
@@ -35,14 +41,26 @@ estimate_parasitics -placement
 set file [open $timing_report w]
 puts $file [format "setup wns %.1f ps" [sta::worst_slack -max]]
 puts $file [format "setup tns %.1f ps" [sta::total_negative_slack -max]]
+puts $file [format "hold wns %.1f ps" [sta::worst_slack -min]]
 close $file
-foreach port {scan_en test_mode core_rst_n fabric_rst_n} {
+foreach port {scan_en core_rst_n fabric_rst_n} {
     report_checks -from [get_ports $port] -path_delay max -format end >> $timing_report
 }
 report_checks -path_delay max -group_path_count 3 -format full_clock_expanded >> $timing_report
 report_wns
 report_tns
 report_design_area
+
+# THRESHOLD SHARE
+set cells 0
+set slvt 0
+foreach inst [$block getInsts] {
+    if {![regexp {_ASAP7_75t_(SL|L|R)$} [[$inst getMaster] getName] -> flavor]} continue
+    if {[regexp {^(TAPCELL|FILLER|DECAP)} [[$inst getMaster] getName]]} continue
+    incr cells
+    if {$flavor eq "SL"} { incr slvt }
+}
+puts [format "PLACE SLVT %d of %d cells (%.1f%%)" $slvt $cells [expr {100.0 * $slvt / $cells}]]
 
 # SCAN ENABLE TREE
 set level [list [[$block findBTerm $scan_enable_port] getNet]]

@@ -1,12 +1,14 @@
 source flow/settings/common.tcl
 source flow/settings/place.tcl
 
-# CORNERS
+# CORNERS AND MODES
+set shift_sdc constraints/capricorn_lds_shift.sdc
+set fast_libs [string map {_SS_ _FF_} $slow_libs]
 define_corners slow fast
 foreach lib $slow_libs {
     read_liberty -corner slow $lib
 }
-foreach lib [string map {_SS_ _FF_} $slow_libs] {
+foreach lib $fast_libs {
     read_liberty -corner fast $lib
 }
 read_lef $tech_lef
@@ -18,8 +20,14 @@ foreach macro $macro_masters {
 }
 read_db $flow_dir/6_cts.odb
 set ::clock_tree_built 1
-read_sdc $func_sdc
-set_propagated_clock [all_clocks]
+read_sdc -mode func $func_sdc
+read_sdc -mode shift $shift_sdc
+define_scene slow_shift -mode shift -liberty $slow_libs
+define_scene fast_shift -mode shift -liberty $fast_libs
+foreach mode {shift func} {
+    set_mode $mode
+    set_propagated_clock [all_clocks]
+}
 source $platform_dir/setRC.tcl
 set_routing_layers -signal $signal_layers -clock $clock_layers
 

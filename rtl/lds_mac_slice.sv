@@ -22,13 +22,11 @@ module lds_mac_slice
     .gated_clk   (slice_clk)
   );
 
-  // FIRST FLAGS
+  // FIRST FLAG
   logic operand_first;
-  logic partial_first;
 
   always_ff @(posedge slice_clk) begin
     operand_first <= in_first;
-    partial_first <= operand_first;
   end
 
   // LANES
@@ -41,12 +39,14 @@ module lds_mac_slice
     logic        [21:0] partial_low;     // kernel x data[5:0]
     logic        [20:0] partial_middle;  // kernel x data[10:6]
     logic signed [20:0] partial_high;    // kernel x data[15:11]
+    logic               partial_first;   // a copy in each lane, since one would drive all 640 accumulator bits
     logic signed [39:0] accumulator;
     logic signed [39:0] base;
 
     assign base = partial_first ? 40'sd0 : accumulator;
 
     always_ff @(posedge slice_clk) begin
+      partial_first <= operand_first;
       data <= in_data[lane];
       kernel <= in_kernel[lane];
       partial_low <= kernel * data[5:0];

@@ -103,9 +103,12 @@ module lds_stats
   logic [7:0]  zone_lines_last;    // H / 16 - 1
   logic [3:0]  pending_sofs;       // sof beats queued and not yet granted
   logic [3:0]  pending_after_pop;
+  logic        take_live;
   cfg_t        sof_cfg;
-  logic [4:0]  start_zone_beats;
-  logic [7:0]  start_zone_lines;
+  logic [4:0]  live_beats_last;
+  logic [7:0]  live_lines_last;
+  logic [4:0]  held_beats_last;
+  logic [7:0]  held_lines_last;
   logic [4:0]  start_beats_last;
   logic [7:0]  start_lines_last;
   logic        start_segment_last;
@@ -124,12 +127,17 @@ module lds_stats
 
   // A sof queued behind another waiting sof reuses the first one's set, so
   // every frame is positioned and solved with the set seen at its port.
+  // Both candidate start values are formed ahead of the choice, because the
+  // choice waits for the collector's pop in the same cycle.
   assign pending_after_pop = pending_sofs - {3'd0, pop_sof};
-  assign start_zone_beats = (pending_after_pop == 4'd0) ? cfg_live.width[11:7] : sof_cfg.width[11:7];
-  assign start_zone_lines = (pending_after_pop == 4'd0) ? cfg_live.height[11:4] : sof_cfg.height[11:4];
-  assign start_beats_last = start_zone_beats - 5'd1;
-  assign start_lines_last = start_zone_lines - 8'd1;
-  assign start_segment_last = (start_beats_last == 5'd0);
+  assign take_live = (pending_sofs == {3'd0, pop_sof});
+  assign live_beats_last = cfg_live.width[11:7] - 5'd1;
+  assign live_lines_last = cfg_live.height[11:4] - 8'd1;
+  assign held_beats_last = sof_cfg.width[11:7] - 5'd1;
+  assign held_lines_last = sof_cfg.height[11:4] - 8'd1;
+  assign start_beats_last = take_live ? live_beats_last : held_beats_last;
+  assign start_lines_last = take_live ? live_lines_last : held_lines_last;
+  assign start_segment_last = take_live ? (live_beats_last == 5'd0) : (held_beats_last == 5'd0);
 
   assign at_segment_last = (zone_beat == zone_beats_last);
   assign at_line_last = at_segment_last & (zone_x == 5'd31);
@@ -196,7 +204,7 @@ module lds_stats
   end
 
   always_ff @(posedge clk) begin
-    if (beat_start && pending_after_pop == 4'd0) begin
+    if (beat_start && take_live) begin
       sof_cfg <= cfg_live;
     end
   end
@@ -513,11 +521,15 @@ module lds_stats
   end
 
   // MEAN PRODUCT
+  // The sum splits at bit 13 and the ratio at bits 9 and 17, so that no
+  // partial product is wider than 13 x 9 within one cycle.
   logic        mean1_valid;
-  logic [25:0] mean1_low_low;
-  logic [24:0] mean1_low_high;
-  logic [24:0] mean1_high_low;       // bits above 24 fall past bit 37 of the product
-  logic [11:0] mean1_high_high;
+  logic [21:0] mean1_low0;
+  logic [20:0] mean1_low1;
+  logic [20:0] mean1_low2;
+  logic [21:0] mean1_high0;
+  logic [15:0] mean1_high1;          // bits above 15 fall past bit 37 of the product
+  logic [7:0]  mean1_high2;          // bits above 7 fall past bit 37 of the product
   logic [11:0] mean1_peak;
   logic [4:0]  mean1_zone;
   logic        mean1_slot;
@@ -537,10 +549,12 @@ module lds_stats
   end
 
   always_ff @(posedge clk) begin
-    mean1_low_low <= {13'd0, shadow_sum[0][12:0]} * {13'd0, shadow_ratio[12:0]};
-    mean1_low_high <= {12'd0, shadow_sum[0][12:0]} * {13'd0, shadow_ratio[24:13]};
-    mean1_high_low <= {12'd0, shadow_sum[0][25:13]} * {12'd0, shadow_ratio[12:0]};
-    mean1_high_high <= shadow_sum[0][24:13] * shadow_ratio[24:13];
+    mean1_low0 <= {9'd0, shadow_sum[0][12:0]} * {13'd0, shadow_ratio[8:0]};
+    mean1_low1 <= {8'd0, shadow_sum[0][12:0]} * {13'd0, shadow_ratio[16:9]};
+    mean1_low2 <= {8'd0, shadow_sum[0][12:0]} * {13'd0, shadow_ratio[24:17]};
+    mean1_high0 <= {9'd0, shadow_sum[0][25:13]} * {13'd0, shadow_ratio[8:0]};
+    mean1_high1 <= {3'd0, shadow_sum[0][25:13]} * {8'd0, shadow_ratio[16:9]};
+    mean1_high2 <= shadow_sum[0][20:13] * shadow_ratio[24:17];
     mean1_peak <= shadow_peak[0];
     mean1_zone <= read_zone;
     mean1_slot <= shadow_slot;
@@ -568,8 +582,8 @@ module lds_stats
   end
 
   always_ff @(posedge clk) begin
-    mean2_low <= {12'd0, mean1_low_low} + {mean1_low_high, 13'd0};
-    mean2_high <= mean1_high_low + {mean1_high_high, 13'd0};
+    mean2_low <= {16'd0, mean1_low0} + {8'd0, mean1_low1, 9'd0} + {mean1_low2, 17'd0};
+    mean2_high <= {3'd0, mean1_high0} + {mean1_high1, 9'd0} + {mean1_high2, 17'd0};
     mean2_peak <= mean1_peak;
     mean2_zone <= mean1_zone;
     mean2_slot <= mean1_slot;

@@ -5,6 +5,7 @@ set dont_use_cells  {DFFHQx4_* DFFLQ* DFFASRHQN* DHL* DLL* ICG* SDFL* *x1p*_ASAP
 # REPAIR
 set repair_slew_margin 20
 set repair_cap_margin  20
+set repair_setup_margin 14      ;# ps, 2% of the core period, the gate that detailed routing starts from
 
 # REPORTS
 set channel_report  $flow_dir/5_place.channels.txt
