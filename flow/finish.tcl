@@ -1,5 +1,6 @@
 source flow/settings/common.tcl
 source flow/settings/pdn.tcl
+source tools/layout_hooks.tcl
 
 read_libraries
 read_db $flow_dir/7_route.odb
@@ -28,7 +29,7 @@ if {$unconnected} {
 
 detailed_route -check_only -output_drc $flow_dir/8_final.drc.rpt
 set violations [detailed_route_num_drvs]
-puts "FINISH $violations router violations, [check_wiring] wiring faults after fill"
+puts "FINISH $violations router violations, [wiring_fault_count] wiring faults after fill"
 
 save_stage 8_final
 write_verilog $flow_dir/8_final.v

@@ -1,5 +1,6 @@
 source flow/settings/common.tcl
 source flow/settings/place.tcl
+source tools/layout_hooks.tcl
 
 # CORNERS AND MODES
 set shift_sdc constraints/capricorn_lds_shift.sdc
@@ -84,14 +85,14 @@ puts "ROUTE [timing_line {detailed route}]"
 # REPAIR ON EXTRACTED WIRES
 set routed_hold_margin 5
 if {[sta::worst_slack -max] < 0 || [sta::worst_slack -min] < 0} {
-    repair_routed_timing -hold_margin $routed_hold_margin -extract_args $extract_args -route_args $route_args
+    routed_timing_repair -hold_margin $routed_hold_margin -extract_args $extract_args -route_args $route_args
     puts "ROUTE [timing_line {detailed route, repaired}]"
 }
 
 set drc_report $flow_dir/7_route.drc.rpt
 detailed_route -check_only -output_drc $drc_report
 set violations [detailed_route_num_drvs]
-puts "ROUTE $violations router violations, [check_wiring] wiring faults"
+puts "ROUTE $violations router violations, [wiring_fault_count] wiring faults"
 save_stage 7_route
 
 # TIMING
