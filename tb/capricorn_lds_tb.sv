@@ -22,6 +22,9 @@ module capricorn_lds_tb;
   localparam int CORE_RESET_CYCLES   = 16;
   localparam int FABRIC_RESET_CYCLES = 8;
   localparam longint LATENCY_LIMIT   = 32;
+  // The interface's one exception: the first beat of a frame whose sof cut the
+  // previous frame short may take 32 to 34 cycles when the field is ready.
+  localparam longint CUT_SOF_LATENCY_LIMIT = 34;
   localparam longint SOLVE_LIMIT     = 100000;
   localparam int ANSWER_LIMIT        = 16;      // fabric cycles for a kernel write or a COMMIT
   localparam int STATE_AGE           = 16;      // fabric cycles
@@ -86,6 +89,7 @@ module capricorn_lds_tb;
     logic         sub;
     logic [1:0]   frame;
     bit           pattern;     // judged by the checker rule, not by value
+    bit           after_cut;   // the sof of a frame that cut the previous frame short
     int           pass;
     int           beat;
     longint       cycle;
@@ -248,6 +252,7 @@ module capricorn_lds_tb;
   realtime pass_last_out_time [MAX_PASSES];
   int      max_latency = 0;
   int      max_latency_after_sof = 0;
+  int      max_latency_cut_sof = 0;
 
 
   // STREAM STATE
@@ -260,11 +265,14 @@ module capricorn_lds_tb;
   realtime      tap_sof_target = 0.0;
   realtime      tap_commit_end = 0.0;
   int           tap_gap_percent = 0;
+  bit           tap_after_cut = 0;     // the next sof cuts an incomplete frame short
+  bit           tap_whole = 0;         // frame in progress started after a complete frame
   logic [31:0]  tap_random = 32'h2545_F491;
   pixel_job_t   pixel_queue [$];
   pixel_job_t   pixel_job;
   bit           pixel_busy = 0;
   bit           pixel_dropping = 0;
+  bit           pixel_last_cut = 0;    // the last pixel job ended before its frame was whole
   bit           pixel_unity_now = 0;
   int           pixel_beat = 0;
   int           pixel_gap_percent = 0;
@@ -389,6 +397,8 @@ module capricorn_lds_tb;
     if (checks_armed) begin
       pixel_dropping = 1;
       core_reset_count++;
+      tap_after_cut = 0;
+      tap_whole = 0;
       for (int p = 0; p < MAX_PASSES; p++)
         if (pass_sof_taken[p] && pass_out_beats[p] < pass_beats[p])
           pass_disturbed[p] = 1;
@@ -471,11 +481,16 @@ module capricorn_lds_tb;
       if (noise_active)
         continue;
       accepted = stat_valid === 1'b1 && stat_ready === 1'b1;
+      if (checks_armed && tap_busy && tap_whole && stat_valid === 1'b1 && stat_sof === 1'b0 && stat_ready !== 1'b1
+          && core_rst_n === 1'b1 && core_reset_edges == 0 && core_release_edges >= 3)
+        fail($sformatf("stat_ready low for beat %0d of tap frame %0d, which follows a complete frame", tap_beat, tap_job.position));
       if (accepted && tap_busy) begin
         tap_accept();
         tap_beat++;
-        if (tap_beat == tap_job.beats)
+        if (tap_beat == tap_job.beats) begin
           tap_busy = 0;
+          tap_after_cut = !tap_job.complete;
+        end
       end
       if (!tap_busy && tap_queue.size() > 0) begin
         tap_job = tap_queue.pop_front();
@@ -513,6 +528,8 @@ module capricorn_lds_tb;
   task automatic tap_accept();
     int position;
     position = tap_job.position;
+    if (tap_beat == 0)
+      tap_whole = position != NONE && !tap_after_cut && core_rst_n === 1'b1;
     if (position == NONE)
       return;
     if (tap_beat == 0) begin
@@ -566,6 +583,7 @@ module capricorn_lds_tb;
         pixel_beat++;
         if (pixel_beat == pixel_job.beats) begin
           pixel_busy = 0;
+          pixel_last_cut = pixel_job.beats < pixel_job.width * pixel_job.height / 2;
           pass_in_done[pixel_job.pass] = 1;
         end
       end
@@ -576,7 +594,8 @@ module capricorn_lds_tb;
         pass_beats[pixel_job.pass] = pixel_job.beats;
         if (!pixel_job.pattern) begin
           $readmemh(frame_file("frame", pixel_job.image), pixel_memory, 0, pixel_job.beats - 1);
-          $readmemh(frame_file("expect", pixel_job.pass), pixel_expect, 0, pixel_job.beats - 1);
+          if (pixel_job.frame != NONE)
+            $readmemh(frame_file("expect", pixel_job.pass), pixel_expect, 0, pixel_job.beats - 1);
         end
       end
       if (pix_in_valid === 1'b1 && !accepted)
@@ -635,6 +654,7 @@ module capricorn_lds_tb;
     entry.sub = pix_in_sub;
     entry.frame = pix_in_frame;
     entry.pattern = pixel_job.pattern && !pixel_unity_now;
+    entry.after_cut = pixel_beat == 0 && pixel_last_cut;
     entry.pass = pass;
     entry.beat = pixel_beat;
     entry.cycle = core_cycle;
@@ -687,12 +707,21 @@ module capricorn_lds_tb;
                          pix_out_sof, pix_out_eol, pix_out_sub, pix_out_frame, entry.sof, entry.eol, entry.sub, entry.frame));
         latency = core_cycle - entry.cycle;
         if (!output_backpressure) begin
-          if (latency > longint'(max_latency))
-            max_latency = int'(latency);
-          if (!entry.sof && latency > longint'(max_latency_after_sof))
-            max_latency_after_sof = int'(latency);
-          if (latency > LATENCY_LIMIT)
-            fail($sformatf("pass %0d beat %0d: %0d cycles from input to output", entry.pass, entry.beat, latency));
+          if (entry.after_cut) begin
+            if (latency > longint'(max_latency_cut_sof))
+              max_latency_cut_sof = int'(latency);
+            if (latency > CUT_SOF_LATENCY_LIMIT)
+              fail($sformatf("pass %0d beat %0d (sof after a cut frame): %0d cycles from input to output",
+                             entry.pass, entry.beat, latency));
+          end
+          else begin
+            if (latency > longint'(max_latency))
+              max_latency = int'(latency);
+            if (!entry.sof && latency > longint'(max_latency_after_sof))
+              max_latency_after_sof = int'(latency);
+            if (latency > LATENCY_LIMIT)
+              fail($sformatf("pass %0d beat %0d: %0d cycles from input to output", entry.pass, entry.beat, latency));
+          end
         end
         if (pass_out_beats[entry.pass] == 0) begin
           pass_first_out_cycle[entry.pass] = core_cycle;
@@ -921,6 +950,11 @@ module capricorn_lds_tb;
       fabric_wait(5);
   endtask
 
+  task automatic commit_size(input int width, input int height);
+    reg_write(ADDR_FRAME_SIZE, frame_size_word(width, height));
+    commit();
+  endtask
+
   task automatic stage_size_norm(input int width, input int height, input int norm);
     reg_write(ADDR_FRAME_SIZE, frame_size_word(width, height));
     reg_write(ADDR_FIELD_NORM, norm);
@@ -1053,7 +1087,7 @@ module capricorn_lds_tb;
   // Pass P reads back frame image's picture with the field of frame field
   // (NONE for unity gain), sized by the set of frame size_of.
   task automatic queue_pass(input int pass, input int image, input int field, input int index, input int size_of,
-                            input longint delay = 0);
+                            input longint delay = 0, input int beats = -1);
     pixel_job_t job;
     job.pass = pass;
     job.image = image;
@@ -1061,9 +1095,25 @@ module capricorn_lds_tb;
     job.index = index;
     job.width = cfg_words[size_of][0];
     job.height = cfg_words[size_of][1];
-    job.beats = frame_beats(size_of);
+    job.beats = beats < 0 ? frame_beats(size_of) : beats;
     job.pattern = 0;
     job.start_cycle = core_cycle + delay;
+    pixel_queue.push_back(job);
+  endtask
+
+  // A unity pass of a size that no tap frame of the case has, cut short by the
+  // next sof after the given number of beats. The image is read from frame 0.
+  task automatic queue_unity(input int pass, input int index, input int width, input int height, input int beats);
+    pixel_job_t job;
+    job.pass = pass;
+    job.image = 0;
+    job.frame = NONE;
+    job.index = index;
+    job.width = width;
+    job.height = height;
+    job.beats = beats;
+    job.pattern = 0;
+    job.start_cycle = core_cycle;
     pixel_queue.push_back(job);
   endtask
 
@@ -1286,6 +1336,7 @@ module capricorn_lds_tb;
   task automatic report_latency();
     $display("FIGURE pixel_latency %0d", max_latency);
     $display("largest latency of a beat other than a sof: %0d cycles", max_latency_after_sof);
+    $display("largest latency of a sof that cut the previous frame short: %0d cycles", max_latency_cut_sof);
   endtask
 
   // RUNS
@@ -1311,24 +1362,31 @@ module capricorn_lds_tb;
 
   // A window that the solve and field build fill. Frame 1 is collected
   // while field 0 is built, so its solve is ready before that build ends.
+  // Frame 1 is 192 lines tall, so that its pass reads odd field rows and the
+  // rows that only the outer kernel rows reach, and its tap has gaps while
+  // frame 0 still owns the other slot.
   task automatic run_solve();
-    watchdog_cycles = 300000;
+    watchdog_cycles = 400000;
     load_case("solve", 2);
     write_config(0);
-    kernel_load();
+    kernel_load(0, 0, 1);
     queue_tap(0);
     wait_tap(0);
+    write_config(1);
     queue_pass(0, 0, 0, 0, 0, 64);
     while (!laser_started[0]) @(posedge core_clk);
+    tap_gap_percent = 10;
     queue_tap(1);
+    queue_pass(1, 1, 1, 1, 1);
     wait_tap(1);
+    tap_gap_percent = 0;
     if (pass_out_beats[0] > 0)
       fail("field 0 built before frame 1 was collected, the run does not overlap them");
     wait_all();
     if (laser_first_cycle[1] <= field_built_cycle(0))
       fail($sformatf("frame 1 was solved while field 0 was built (link 1 at cycle %0d, field 0 built at %0d)",
                      laser_first_cycle[1], field_built_cycle(0)));
-    check_passes(1);
+    check_passes(2);
     check_events(0, 0, 0, 0);
     report_solve(0, 0, 1);
     report_latency();
@@ -1377,6 +1435,11 @@ module capricorn_lds_tb;
     wait_tap(1);
     queue_pass(1, 1, 1, 1, 1, 64);
     wait_pass_sof(1);
+
+    // two COMMITs back to back, the second waiting for the first's transfer
+    stage_size_norm(SET_C_WIDTH, SET_C_HEIGHT, SET_C_NORM);
+    commit(0);
+    commit(0);
 
     // new edge: frame 2 starts on the first core edge 4 fabric cycles after the COMMIT of set E
     stage_size_norm(cfg_words[2][0], cfg_words[2][1], cfg_words[2][6]);
@@ -1850,9 +1913,35 @@ module capricorn_lds_tb;
       fail($sformatf("read of %h size %0d answered %0d", address, size, status));
   endtask
 
+  // In test_mode the reset pin drives the core's reset directly, so the tap
+  // is out of reset on the first edge after the pin rises and the ready
+  // falls on the first edge after it falls.
+  task automatic test_mode_reset();
+    test_mode = 1'b1;
+    core_wait(2);
+    if (stat_ready !== 1'b1)
+      fail("stat_ready low before a reset in test_mode");
+    #(DRIVE_DELAY);
+    core_rst_n = 1'b0;
+    @(posedge core_clk);
+    #(DRIVE_DELAY);
+    if (stat_ready !== 1'b0)
+      fail("stat_ready still high one edge after core_rst_n fell in test_mode");
+    core_wait(CORE_RESET_CYCLES);
+    #(DRIVE_DELAY);
+    core_rst_n = 1'b1;
+    core_wait(2);
+    #(DRIVE_DELAY);
+    if (stat_ready !== 1'b1)
+      fail("stat_ready not high two edges after core_rst_n rose in test_mode");
+    test_mode = 1'b0;
+    core_wait(4);
+  endtask
+
   task automatic run_registers();
     watchdog_cycles = 200000;
     load_case("registers", 1);
+    test_mode_reset();
 
     // reset values
     reg_check(ADDR_ID, ID_VALUE);
@@ -1917,7 +2006,13 @@ module capricorn_lds_tb;
     write_config(0);
     reg_write(ADDR_FRAME_SIZE, frame_size_word(512, 32));
     reg_check(ADDR_FRAME_SIZE, frame_size_word(512, 32), 32'h0FFF_0FFF);
-    kernel_load(0, 0, 1);
+    kernel_load(0, 1, 1);
+
+    // KERNEL_CTRL written with neither bit changes nothing
+    reg_write(ADDR_KERNEL_CTRL, 32'h0);
+    fabric_wait(8);
+    reg_check(ADDR_KERNEL_CTRL, 32'h3, 32'h3);
+    kernel_commit();
     queue_tap(0);
     wait_tap(0);
     queue_pass(0, 0, 0, 0, 0, 64);
@@ -1929,11 +2024,18 @@ module capricorn_lds_tb;
   // The reader skips a built frame, and two tap frames cut short are
   // never shown. Frame 4 needs the slot of cut frame 2, so it starts only if
   // that slot was freed; it is checked through its link words, which carry
-  // the frame index as every set does.
+  // the frame index as every set does. The reader then skips frame 4 before
+  // its field build starts, and the pass of frame 5 and two unity passes of
+  // other committed sizes are each cut short by the next sof.
+  //
+  // Pass 1 is cut one beat after the first beat of its second line, while
+  // the field fetch loads the window after the one that beat took.
+  localparam int CUT_BEATS = 65;
+
   task automatic run_skip();
     logic [31:0] state;
     watchdog_cycles = 260000;
-    load_case("skip", 5);
+    load_case("skip", 6);
     write_config(0);
     kernel_load();
     queue_tap(0);
@@ -1941,16 +2043,34 @@ module capricorn_lds_tb;
     queue_tap(2, frame_beats(2) / 2 + frame_beats(2) / 4);
     queue_tap(3, frame_beats(3) / 2 + frame_beats(3) / 8);
     queue_tap(4);
+    queue_tap(5);
     do begin
       fabric_wait(8);
       reg_read(ADDR_STATE, state);
     end while (!(state[8] === 1'b1 && state[7:6] === 2'd0));
     queue_pass(0, 1, 1, 1, 1);
+
+    // frame 4 skipped before its field build starts
+    wait_tap(5);
+    if (laser_started[4])
+      fail("frame 4 solved before the tap of frame 5 ended, its build cannot be pending at the skip");
+    commit_size(1024, 16);
+    queue_pass(1, 5, 5, 1, 5, 0, CUT_BEATS);
+
+    // unity passes of other committed sizes, each cut short by the next sof
+    queue_unity(2, 2, 1024, 16, 400);
+    wait_pass_sof(2);
+    commit_size(2048, 16);
+    queue_unity(3, 3, 2048, 16, 600);
+    wait_pass_sof(3);
+    commit_size(cfg_words[0][0], cfg_words[0][1]);
+    queue_pass(4, 0, NONE, 2, 0);
     wait_all();
-    if (!laser_done[0] || !laser_done[1] || laser_started[2] || laser_started[3] || !laser_done[4])
-      fail("link sets are not those of frames 0, 1 and 4");
-    check_passes(1);
-    check_events(2, 0, 1, 0);
+    if (!laser_done[0] || !laser_done[1] || laser_started[2] || laser_started[3] || !laser_done[4] || !laser_done[5])
+      fail("link sets are not those of frames 0, 1, 4 and 5");
+    check_passes(5);
+    check_events(2, 3, 2, 0);
+    report_latency();
   endtask
 
   // Resets at their minimum length from a random start state, then
