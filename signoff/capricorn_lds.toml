@@ -1,9 +1,16 @@
-include = ["signoff/capricorn_lds.limits.toml", "signoff/capricorn_lds.bumps.toml"]
+include = ["signoff/capricorn_lds.limits.toml", "signoff/capricorn_lds.bumps.toml",
+           "signoff/capricorn_lds.power_$workload.toml"]
 design = "design.json"
+
+# The power and drop checks take the workload of the pass by default; -D workload=solve measures the solve
+# and field build instead (signoff/capricorn_lds.power_solve.toml).
+[vars]
+workload = "pass"
 
 [files]
 synth = "build/flow/1_synth.v"
-def = "build/flow/5_place.def"
+def = "build/flow/8_final.def"
+gds = "build/flow/8_final.gds"
 
 # MODES
 [[mode]]
