@@ -1,4 +1,4 @@
-.PHONY: eqcheck
+.PHONY: equiv
 
 EQUIV_DIR       := $(VERIFY_DIR)/equiv
 EQUIV_INPUTS    := $(EQUIV_DIR)/in
@@ -68,7 +68,7 @@ $(EQUIV_DIR)/job.yaml: $(EQUIV_INPUTS)/ref.v $(MAKEFILE_LIST)
 
 # PROOF
 # The checker refuses paths through a symbolic link, so it runs in the real folder. Only exit 0 passes.
-eqcheck: $(EQUIV_DIR)/job.yaml $(EQUIV_INPUTS)/ref.v $(EQUIV_INPUTS)/net.v $(EQUIV_INPUTS)/stages/hints.lec
+equiv: $(EQUIV_DIR)/job.yaml $(EQUIV_INPUTS)/ref.v $(EQUIV_INPUTS)/net.v $(EQUIV_INPUTS)/stages/hints.lec
 	@cd $(realpath $(EQUIV_DIR)) && rm -f report.json check.log && \
 	  /usr/bin/time -f "eqcheck %e s %M KB" -o time.txt eqcheck --config job.yaml > run.log 2>&1; \
 	  status=$$?; cat $(realpath $(EQUIV_DIR))/time.txt; tail -15 $(realpath $(EQUIV_DIR))/run.log; \

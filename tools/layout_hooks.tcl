@@ -10,3 +10,23 @@ proc routed_timing_repair {args} {
 proc wiring_fault_count {} {
     return [check_wiring]
 }
+
+# Die, core and rows from a row count and a row length, with the core exactly core_space inside the die.
+proc floorplan_rows {site rows sites core_space} {
+    initialize_floorplan -site $site -rows $rows -sites $sites -core_space $core_space
+}
+
+# Builds the clock tree with a skew and a register-pin slew that the builder must hold.
+proc clock_tree_bounded {max_skew max_slew args} {
+    clock_tree_synthesis {*}$args -max_skew $max_skew -max_slew $max_slew
+}
+
+# Writes the router's design-rule markers of the routed database to a report.
+proc router_drc_report {report} {
+    detailed_route -check_only -output_drc $report
+}
+
+# Extracts parasitics of the routed database straight into the timer.
+proc extract_for_timing {args} {
+    extract_parasitics {*}$args -for_timing
+}
