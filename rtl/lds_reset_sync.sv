@@ -20,10 +20,31 @@ module lds_reset_sync (
     stage3 <= stage2;
   end
 
-  // OUTPUTS
-  // rst_early leads rst by one cycle, so ready outputs drop before the logic
-  // enters reset.
-  assign rst_early = test_mode ? ~rst_n_pin : stage2;
-  assign rst = test_mode ? ~rst_n_pin : stage3;
+  // TEST BYPASS
+  // The bypass is a kit AND-OR cell, not a plain select. Synthesis mapped the
+  // select to a consensus-form gate whose redundant term left a path from the
+  // pin to the logic with test_mode low. rst_early leads rst by one cycle, so
+  // ready outputs drop before the logic enters reset.
+  logic pin_reset;
+  logic test_off;
+
+  assign pin_reset = ~rst_n_pin;
+  assign test_off = ~test_mode;
+
+  AO22x1_ASAP7_75t_L u_bypass_early (
+    .A1 (test_mode),
+    .A2 (pin_reset),
+    .B1 (test_off),
+    .B2 (stage2),
+    .Y  (rst_early)
+  );
+
+  AO22x1_ASAP7_75t_L u_bypass (
+    .A1 (test_mode),
+    .A2 (pin_reset),
+    .B1 (test_off),
+    .B2 (stage3),
+    .Y  (rst)
+  );
 
 endmodule

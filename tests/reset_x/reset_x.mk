@@ -2,7 +2,7 @@
 
 RESET_X_DIR    := $(VERIFY_DIR)/reset_x
 RESET_X_FIRSTS := core fabric both
-RESET_X_CELLS  := $(VERIFY_DIR)/cells/asap7sc7p5t_SEQ_RVT_TT_220101_L.v
+RESET_X_CELLS  := $(VERIFY_DIR)/cells/asap7sc7p5t_SEQ_RVT_TT_220101_L.v $(VERIFY_DIR)/cells/asap7sc7p5t_AO_RVT_TT_201020_L.v
 RESET_X_BENCH  := tests/reset_x/reset_x_tb.sv
 
 # $(call reset_x_run,RTL,FOLDER,FIRST): one run from power-up, with the named reset first
