@@ -10,18 +10,19 @@ BUMP_FILE    ?= signoff/$(DESIGN_TOP).bumps.toml
 
 include tools/make.mk
 
-.PHONY: flow synth floorplan pdn scan place check-floorplan check-floorplan-selftest early picture versions FORCE
+.PHONY: flow synth floorplan pdn scan place check-floorplan check-floorplan-selftest early picture picture-routed versions FORCE
 .DELETE_ON_ERROR:
 
 flow: place check-floorplan
 
 # CONTENT STAMPS
 # A stage reruns when the content of its committed inputs changes, not their dates.
+COMMON_INPUTS    := flow/settings/common.tcl tools/layout_hooks.tcl
 SYNTH_INPUTS     := $(RTL_FILES) $(FUNC_SDC) tools/synth.tcl
-FLOORPLAN_INPUTS := flow/floorplan.tcl flow/settings/common.tcl flow/settings/floorplan.tcl $(FUNC_SDC)
-PDN_INPUTS       := flow/pdn.tcl flow/bumps.tcl flow/settings/common.tcl flow/settings/pdn.tcl
-SCAN_INPUTS      := flow/scan_swap.tcl flow/settings/common.tcl flow/settings/scan.tcl
-PLACE_INPUTS     := flow/place.tcl flow/scan_stitch.tcl flow/channel_report.tcl flow/settings/common.tcl \
+FLOORPLAN_INPUTS := flow/floorplan.tcl $(COMMON_INPUTS) flow/settings/floorplan.tcl $(FUNC_SDC)
+PDN_INPUTS       := flow/pdn.tcl flow/bumps.tcl $(COMMON_INPUTS) flow/settings/pdn.tcl
+SCAN_INPUTS      := flow/scan_swap.tcl $(COMMON_INPUTS) flow/settings/scan.tcl
+PLACE_INPUTS     := flow/place.tcl flow/scan_stitch.tcl flow/channel_report.tcl $(COMMON_INPUTS) \
                     flow/settings/scan.tcl flow/settings/place.tcl $(FUNC_SDC)
 
 $(STAMPS)/%.sum: FORCE
@@ -89,12 +90,19 @@ doc/layout_placed.png: $(FLOW_DIR)/5_place.def flow/picture.tcl
 	PICTURE_DEF=$(abspath $<) PICTURE_PNG=$(abspath $(FLOW_DIR)/5_place.png) $(call picture,flow/picture.tcl,$(FLOW_DIR)/picture.log)
 	convert $(FLOW_DIR)/5_place.png -resize 800x -colors 64 $@
 
+picture-routed: doc/layout_routed.png
+
+doc/layout_routed.png: $(FLOW_DIR)/8_final.def flow/picture.tcl
+	PICTURE_DEF=$(abspath $<) PICTURE_PNG=$(abspath $(FLOW_DIR)/8_final.png) $(call picture,flow/picture.tcl,$(FLOW_DIR)/picture_routed.log)
+	convert $(FLOW_DIR)/8_final.png -resize 800x -colors 64 $@
+
 versions:
 	@$(TOOL_VERSIONS)
 
 # NETLIST AND RESET CHECKS
-# The checks read the last layout of the flow. LAST_STAGE names it, and moves on as the back end grows.
-LAST_STAGE   ?= 5_place
+# The checks read the last layout of the flow, the final one unless LAST_STAGE names another (CI stops at
+# detailed routing).
+LAST_STAGE   ?= 8_final
 VERIFY_DIR   ?= build/verify
 LAST_NETLIST := $(VERIFY_DIR)/$(LAST_STAGE).v
 
@@ -123,6 +131,60 @@ include tools/equiv.mk
 include tests/scan/scan.mk
 include tests/reset_x/reset_x.mk
 include flow/backend.mk
+include flow/check_route.mk
+include flow/handoff.mk
+
+# TESTBENCH
+# The bench's ten runs, as sign-off runs them, and the long run on one 3840 x 2160 frame, which is not one of
+# them.
+BENCH_DIR ?= build/bench
+BENCH_FULL4K_FILES = $(RTL_FILES) $(SRAM_MODELS) $(VERIFY_DIR)/cells/asap7sc7p5t_SEQ_RVT_TT_220101_L.v \
+                     $(VERIFY_DIR)/cells/asap7sc7p5t_AO_RVT_TT_201020_L.v \
+                     tb/capricorn_lds_tb.sv
+
+.PHONY: bench bench-full4k
+bench:
+	signoff run signoff/$(DESIGN_TOP).toml --only bench --out $(BENCH_DIR)/signoff
+
+bench-full4k: $(BENCH_FULL4K_FILES)
+	@mkdir -p $(BENCH_DIR)
+	printf '%s\n' $(abspath $(BENCH_FULL4K_FILES)) > $(BENCH_DIR)/full4k.f
+	$(call simulate,$(BENCH_DIR)/full4k.f,capricorn_lds_tb,$(BENCH_DIR)/full4k.log,$(SIM_CELL_OPTIONS) +test=full4k) \
+	  || { tail -20 $(BENCH_DIR)/full4k.log; exit 1; }
+	@grep -a 'FIGURE\|full4k:' $(BENCH_DIR)/full4k.log
+	@test "$$(tail -1 $(BENCH_DIR)/full4k.log)" = "BENCH PASS" || { tail -5 $(BENCH_DIR)/full4k.log; exit 1; }
+
+# THRESHOLD SHARE OF THE FINAL NETLIST
+vt-final: $(FLOW_DIR)/8_final.vt.txt
+
+$(FLOW_DIR)/8_final.vt.txt: $(FLOW_DIR)/8_final.v flow/count_vt.py
+	python3 flow/count_vt.py $< > $@ || { cat $@; exit 1; }
+	@tail -5 $@
+
+# SIGN-OFF
+# Builds the block to GDS from the checkout, runs the project's own checks on the final layout, then the whole
+# sign-off with the pass as the power workload, and the power and drop checks again with the solve. Every step
+# runs, and the target fails if any failed.
+SIGNOFF_DIR  ?= build/signoff
+SIGNOFF_JOBS ?= 4
+SIGNOFF_OWN  := check-floorplan check-route clock-report vt-final scan-sim reset-x equiv
+.PHONY: signoff signoff-run signoff-solve vt-final
+
+signoff:
+	@failed=; \
+	for target in $(SIGNOFF_OWN) signoff-run signoff-solve; do \
+	  echo "=== $$target"; \
+	  $(MAKE) --no-print-directory $$target LAST_STAGE=8_final ROUTE_CHECK_STAGE=8_final || failed="$$failed $$target"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "make signoff: failed:$$failed"; exit 1; fi; \
+	echo "make signoff: every step passed"
+
+signoff-run: $(FLOW_DIR)/8_final.gds $(FLOW_DIR)/8_final.def
+	signoff run signoff/$(DESIGN_TOP).toml -j $(SIGNOFF_JOBS) --out $(SIGNOFF_DIR)/$(DESIGN_TOP)
+
+signoff-solve: $(FLOW_DIR)/8_final.gds $(FLOW_DIR)/8_final.def
+	signoff run signoff/$(DESIGN_TOP).toml -D workload=solve --only power,ir -j $(SIGNOFF_JOBS) \
+	  --out $(SIGNOFF_DIR)/$(DESIGN_TOP)-solve
 
 # CONTINUOUS INTEGRATION
 # The README's test command; tests/ci.sh lists the steps.

@@ -1,9 +1,9 @@
 .PHONY: cts route finish clock-report clock-report-selftest
 
-CTS_INPUTS    := flow/cts.tcl flow/settings/common.tcl flow/settings/place.tcl $(FUNC_SDC)
-ROUTE_INPUTS  := flow/route.tcl tools/layout_hooks.tcl flow/settings/common.tcl flow/settings/place.tcl $(FUNC_SDC)
-FINISH_INPUTS := flow/finish.tcl tools/layout_hooks.tcl flow/merge_gds.py flow/settings/common.tcl flow/settings/pdn.tcl
-CLOCK_INPUTS  := flow/clock_report.tcl flow/settings/common.tcl $(FUNC_SDC) $(SHIFT_SDC)
+CTS_INPUTS    := flow/cts.tcl $(COMMON_INPUTS) flow/settings/place.tcl $(FUNC_SDC)
+ROUTE_INPUTS  := flow/route.tcl $(COMMON_INPUTS) flow/settings/place.tcl flow/settings/pdn.tcl $(FUNC_SDC)
+FINISH_INPUTS := flow/finish.tcl flow/merge_gds.py $(COMMON_INPUTS) flow/settings/pdn.tcl
+CLOCK_INPUTS  := flow/clock_report.tcl $(COMMON_INPUTS) $(FUNC_SDC) $(SHIFT_SDC)
 
 # CLOCK TREE, ROUTING, FILL AND GDS
 cts: $(FLOW_DIR)/6_cts.odb

@@ -64,7 +64,7 @@ if {[info exists ::env(CLOCK_FAULT)]} {
 
 # PARASITICS
 if {[design_is_routed]} {
-    extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules -for_timing
+    extract_for_timing -ext_model_file $platform_dir/rcx_patterns.rules
 } else {
     source $platform_dir/setRC.tcl
     set_wire_rc -clock -layer M5

@@ -140,9 +140,9 @@ foreach inst [list $root $branch] {
 set tree_buffers {BUFx4_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL}
 set root_buffer  BUFx16f_ASAP7_75t_SL
 set tree_skew    20            ;# ps, the builder's reserve for routing included
-set tree_slew    55            ;# ps at the register pins, slow corner
-set tree_reach   90            ;# um between tree cells at most, which keeps the edges on the long inner nets sharp
-clock_tree_synthesis -buf_list $tree_buffers -root_buf $root_buffer -max_skew $tree_skew -max_slew $tree_slew \
+set tree_slew    45            ;# ps at the register pins, slow corner, for 60 ps at every tree pin at typical after routing
+set tree_reach   70            ;# um between tree cells at most, which keeps the edges on the long inner nets sharp
+clock_tree_bounded $tree_skew $tree_slew -buf_list $tree_buffers -root_buf $root_buffer \
     -distance_between_buffers $tree_reach
 report_cts
 
@@ -210,7 +210,7 @@ foreach memory $memories {
         if {(abs($x - $pin_x) + abs($y - $pin_y)) / double($dbu) <= $tap_reach} { dict set taps [$net getName] $net }
     }
 
-    set tap_buffer [odb::dbInst_create $block [[ord::get_db] findMaster $tap_master] "[$macro getName]_clock_tap"]
+    set tap_buffer [odb::dbInst_create $block [[ord::get_db] findMaster $tap_master] "[$macro getName]_clock_tap_buffer"]
     set tap_net [odb::dbNet_create $block "[$macro getName]_clock_tap"]
     $tap_buffer setLocation $pin_x $pin_y
     $tap_buffer setPlacementStatus PLACED

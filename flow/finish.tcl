@@ -1,6 +1,5 @@
 source flow/settings/common.tcl
 source flow/settings/pdn.tcl
-source tools/layout_hooks.tcl
 
 read_libraries
 read_db $flow_dir/7_route.odb
@@ -27,7 +26,7 @@ if {$unconnected} {
     error "$unconnected supply pins left unconnected after global_connect"
 }
 
-detailed_route -check_only -output_drc $flow_dir/8_final.drc.rpt
+router_drc_report $flow_dir/8_final.drc.rpt
 set violations [detailed_route_num_drvs]
 puts "FINISH $violations router violations, [wiring_fault_count] wiring faults after fill"
 

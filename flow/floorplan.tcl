@@ -37,7 +37,7 @@ set die_height [expr {(2 * $m * ($a + 1) + sqrt(pow(2 * $m * ($a + 1), 2) - 4 * 
 set rows  [expr {int(ceil(($die_height - 2 * $m) / $row_height))}]
 set sites [expr {int(ceil(($a * ($rows * $row_height + 2 * $m) - 2 * $m) / $site_width))}]
 
-initialize_floorplan -site $site -rows $rows -sites $sites -core_space $m
+floorplan_rows $site $rows $sites $m
 
 set core [$block getCoreArea]
 set die  [$block getDieArea]

@@ -1,6 +1,6 @@
 source flow/settings/common.tcl
 source flow/settings/place.tcl
-source tools/layout_hooks.tcl
+source flow/settings/pdn.tcl
 
 # CORNERS AND MODES
 set shift_sdc constraints/capricorn_lds_shift.sdc
@@ -79,7 +79,7 @@ lassign [split $signal_layers -] bottom_layer top_layer
 set route_args [list -bottom_routing_layer $bottom_layer -top_routing_layer $top_layer -or_seed 1]
 set extract_args [list -ext_model_file $platform_dir/rcx_patterns.rules]
 detailed_route {*}$route_args
-extract_parasitics {*}$extract_args -for_timing
+extract_for_timing {*}$extract_args
 puts "ROUTE [timing_line {detailed route}]"
 
 # REPAIR ON EXTRACTED WIRES
@@ -89,8 +89,14 @@ if {[sta::worst_slack -max] < 0 || [sta::worst_slack -min] < 0} {
     puts "ROUTE [timing_line {detailed route, repaired}]"
 }
 
+# SUPPLIES
+# The scan flops swapped in after the grid and the buffers of every repair join the supply nets here.
+add_global_connection -net $power_net -pin_pattern {^VDD$} -power
+add_global_connection -net $ground_net -pin_pattern {^VSS$} -ground
+global_connect
+
 set drc_report $flow_dir/7_route.drc.rpt
-detailed_route -check_only -output_drc $drc_report
+router_drc_report $drc_report
 set violations [detailed_route_num_drvs]
 puts "ROUTE $violations router violations, [wiring_fault_count] wiring faults"
 save_stage 7_route

@@ -184,7 +184,7 @@ while {[llength $entries] > $tree_fanout || $level == 0} {
     set next {}
     foreach group [clusters $entries $size] {
         lassign [centre $group] x y
-        set buffer [odb::dbInst_create $block $master "scan_en_tree_${level}_$made"]
+        set buffer [odb::dbInst_create $block $master "scan_en_buffer_${level}_$made"]
         set net [odb::dbNet_create $block "scan_en_tree_${level}_$made"]
         lappend scan_tree_nets $net
         $buffer setLocation $x $y

@@ -45,5 +45,25 @@ reason = "scan flip-flops are swapped in after the floorplan and stitched after 
 # STRUCTURE
 [[allow]]
 what = "unread_input"
-names = ["ahb_hburst", "ahb_hprot"]
-reason = "the AHB-Lite subordinate handles every beat alone and grants every protection level"
+names = ["ahb_hburst", "ahb_hprot", "ahb_htrans[0]"]
+reason = "the AHB-Lite subordinate handles every beat alone, NONSEQ and SEQ alike, and grants every protection level"
+
+# CLOCK-DOMAIN CROSSINGS
+[[crossing]]
+scheme = "reset"
+from = ["core_rst_n", "fabric_rst_n"]
+reason = "each reset pin enters its domain through the reset synchronizer, which test_mode bypasses only in test"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_cfg_cdc.cfg_request", "u_cfg_cdc.cfg_want", "u_cfg_cdc.cfg_ack", "u_cfg_cdc.status_request",
+        "u_cfg_cdc.status_ack", "u_cfg_cdc.core_reset_level", "u_cfg_cdc.fabric_reset_level",
+        "u_kernel_cdc.kernel_request", "u_kernel_cdc.kernel_ack", "u_kernel_cdc.granted_level", "u_regs.kernel_open"]
+reason = "request, acknowledge and level flags of the configuration, status and kernel handshakes, each into a two-stage synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_cfg_cdc.cfg_hold", "u_cfg_cdc.status_hold_state", "u_cfg_cdc.status_hold_events",
+        "u_cfg_cdc.status_hold_events2", "u_kernel_cdc.kernel_hold_data", "u_kernel_cdc.kernel_hold_index",
+        "u_kernel_cdc.kernel_accept"]
+reason = "held words of the handshakes: they stay still while the request is up, and the other side loads them on its synchronized request or acknowledge"

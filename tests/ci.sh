@@ -1,17 +1,19 @@
 #!/usr/bin/env bash
-# Continuous-integration steps: each runs, and the last line counts them.
+# Continuous-integration steps: each runs, and the last line counts them. The sign-off function checks and
+# the early checks on the placed layout run beside the flow, each with its own log.
 set -u
 cd "$(dirname "$0")/.."
 
+CI_DIR=build/ci
+mkdir -p "$CI_DIR"
 passed=0
 failed=0
 failures=()
+declare -A background=()
 
-step() {
-  local name=$1
-  shift
-  echo "=== $name: $*"
-  if "$@"; then
+count() {
+  local name=$1 status=$2
+  if [ "$status" -eq 0 ]; then
     passed=$((passed + 1))
     echo "=== $name: passed"
   else
@@ -21,25 +23,60 @@ step() {
   fi
 }
 
+step() {
+  local name=$1
+  shift
+  echo "=== $name: $*"
+  "$@"
+  count "$name" $?
+}
+
+start_step() {
+  local name=$1
+  shift
+  echo "=== $name (in the background, log $CI_DIR/$name.log): $*"
+  "$@" > "$CI_DIR/$name.log" 2>&1 &
+  background[$name]=$!
+}
+
+finish_step() {
+  local name=$1 status
+  wait "${background[$name]}"
+  status=$?
+  echo "=== $name: last lines of $CI_DIR/$name.log"
+  tail -40 "$CI_DIR/$name.log"
+  count "$name" $status
+}
+
 # MODEL
 step model python3 model/test_lds_model.py
 
-# SIGN-OFF: LOCK, DESIGN AND BENCH
-step signoff-function signoff run signoff/capricorn_lds.toml --only lock,design,bench,mutants --out build/ci/signoff-function
+# SIGN-OFF: LOCK, DESIGN, BENCH AND MUTANTS
+start_step signoff-function signoff run signoff/capricorn_lds.toml --only lock,design,bench,mutants -j 4 \
+  --out "$CI_DIR/signoff-function"
 
-# FLOW AT FULL SIZE
+# FLOW AT FULL SIZE TO PLACEMENT
 step flow make flow
 step floorplan-check-selftest make check-floorplan-selftest
 
-# OWN CHECKS ON THE LAST NETLIST
-step scan-sim make scan-sim
-step scan-sim-selftest make scan-sim-selftest
-step reset-x make reset-x
-step reset-x-selftest make reset-x-selftest
-step eqcheck make eqcheck
-
 # SIGN-OFF: EARLY CHECKS ON THE PLACED LAYOUT
-step signoff-early signoff run signoff/capricorn_lds.toml --early build/flow/5_place.def --out build/ci/signoff-early
+start_step signoff-early signoff run signoff/capricorn_lds.toml --early build/flow/5_place.def -j 4 \
+  --out "$CI_DIR/signoff-early"
+
+# CLOCK TREE AND DETAILED ROUTING, AND THE ROUTED-LAYOUT CHECK
+step route make route
+step route-check make check-route ROUTE_CHECK_STAGE=7_route
+step route-check-selftest make check-route-selftest ROUTE_CHECK_STAGE=7_route
+
+# OWN CHECKS ON THE ROUTED NETLIST
+step scan-sim make scan-sim LAST_STAGE=7_route
+step scan-sim-selftest make scan-sim-selftest LAST_STAGE=7_route
+step reset-x make reset-x LAST_STAGE=7_route
+step reset-x-selftest make reset-x-selftest LAST_STAGE=7_route
+step equiv make equiv LAST_STAGE=7_route
+
+finish_step signoff-function
+finish_step signoff-early
 
 if [ ${#failures[@]} -gt 0 ]; then
   echo "failed steps: ${failures[*]}"

@@ -1,3 +1,6 @@
+# TOOL HOOKS
+source tools/layout_hooks.tcl
+
 # PLATFORM
 set platform_dir $::env(PLATFORM_DIR)
 set flow_dir     $::env(FLOW_DIR)
