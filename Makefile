@@ -155,9 +155,10 @@ bench-full4k: $(BENCH_FULL4K_FILES)
 	@test "$$(tail -1 $(BENCH_DIR)/full4k.log)" = "BENCH PASS" || { tail -5 $(BENCH_DIR)/full4k.log; exit 1; }
 
 # THRESHOLD SHARE OF THE FINAL NETLIST
-vt-final: $(FLOW_DIR)/8_final.vt.txt
+# Counted on the netlist without taps and fillers, as the checks read it.
+vt-final: $(VERIFY_DIR)/8_final.vt.txt
 
-$(FLOW_DIR)/8_final.vt.txt: $(FLOW_DIR)/8_final.v flow/count_vt.py
+$(VERIFY_DIR)/8_final.vt.txt: $(VERIFY_DIR)/8_final.v flow/count_vt.py
 	python3 flow/count_vt.py $< > $@ || { cat $@; exit 1; }
 	@tail -5 $@
 
