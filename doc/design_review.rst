@@ -97,21 +97,27 @@ First review
        registers, windows and hold buffers.
      - Bank row from x 4 to 266 with 10 um channels; windows and point select
        in the field fetch under the banks.
-     - placed channel utilization and overflow in runs/
+     - placed channel utilization 54 to 59% in 15.6 um channels, no overflow,
+       no router violation (run records "First placement at two lanes" and
+       "Clock tree, routing and GDS")
    * - B2
      - serious
      - A trunk through the east gap puts the far kernel corner 548 um from the
        clock pin, over the 380 ps insertion limit.
      - Trunk straight north over the bank row, branching near the centre; LVT
        or SLVT tree cells.
-     - insertion report after the clock tree (not run yet)
+     - clock report on the final layout: insertion at most 332.4 ps at SS
+       for registers and 322.8 ps for memory pins, port registers within
+       25.9 ps of their mean (make clock-report)
    * - B3
      - serious
      - A bare ICGx1 driving a 25 fF SRAM clock pin gives 290 to 360 ps of slew
        at SS and doubles the hold padding.
      - A BUFx12f after each memory clock gate at the pin, at its registers'
        leaf depth.
-     - clock slew report at the memory pins (not run yet)
+     - clock report on the final layout: memory clock pin slew at most 27.2
+       ps at SS, 19.7 at TT and 15.9 at FF, each pin within 14.1 ps of its
+       registers' arrival (make clock-report)
 
 Second review
 -------------

@@ -63,3 +63,12 @@ Hand-off views
 
 `make handoff` writes the GDS, LEF, Liberty (SS, TT and FF), netlist, SPEF and
 the SDC of each mode from the routed database.
+They go to build/handoff/, with a README that names the commit and the
+database they came from. Each Liberty model was written in a session with only
+its corner's cell libraries loaded, from the functional constraints without
+their driving cell, so that the top sees the block's own clock-to-output at
+the fast corner. The kit has one set of extraction rules, so one SPEF serves
+every corner. The SRAMs have typical timing views only, so every path through
+a macro is an estimate at SS and FF. The abstract obstructs every layer that
+the block uses over its whole outline, M8 and M9 included, since those carry
+the block's grid up to the bumps.

@@ -22,7 +22,8 @@ Parameter
 2, 3 and 4 build. The default is 2: the trial synthesis gave 128,371 cells at
 four lanes, 120,444 at three and 111,889 at two, and two lanes come nearest the
 planned 84,000 cells (run record "Trial synthesis and the lane count"). The planned size of the
-block is corrected to 111,889 cells. With 4 lanes the pass takes one beat of
+block is corrected to 111,889 cells. The frozen RTL synthesizes to 112,718
+standard cells and 24 macros (run record "Whole sign-off run and RTL freeze"). With 4 lanes the pass takes one beat of
 four pixels per cycle, 5.6 Gpixel/s, enough for a 240 Hz input (2 x 3840 x
 2160 x 240 = 3.98 Gpixel/s, 2.84 pixels per cycle). With 2 or 3 lanes a beat
 takes two cycles, 2.8 Gpixel/s, which holds the part to 120 Hz. Three lanes
@@ -340,7 +341,15 @@ fakeram_256x64      16     16.72 x 42.00     11,236
 ==================  =====  ================  ==========
 
 With the plan's estimate of 13,200 um2 of standard cells the core is about
-270 x 192 um. The flow derives the real size from the synthesized area.
+270 x 192 um. The flow derives the real size from the synthesized area. The
+frozen RTL gives 19,113 um2 of standard cells, so the outline is:
+
+==============  ==========================  ==========
+outline         size (um)                   area (um2)
+==============  ==========================  ==========
+core            293.92 x 208.71             61,344
+die             298.24 x 213.03 (1.400:1)   63,534
+==============  ==========================  ==========
 
 Every macro has its signal pins on one side edge, on M4. The macros therefore
 stand in facing pairs, mirrored (MY) on the left of a pin channel and
