@@ -1934,6 +1934,14 @@ module capricorn_lds_tb;
     #(DRIVE_DELAY);
     if (stat_ready !== 1'b1)
       fail("stat_ready not high two edges after core_rst_n rose in test_mode");
+
+    // The fabric's synchronizer is bypassed as well: a register takes a write
+    // with the pin high, and the pin alone resets it.
+    reg_write(ADDR_ZONE_LIMIT, 32'h0000_0123);
+    reg_check(ADDR_ZONE_LIMIT, 32'h0000_0123, 32'h0000_0FFF);
+    pulse_fabric_reset();
+    fabric_wait(1);
+    reg_check(ADDR_ZONE_LIMIT, 32'h0000_0FFF, 32'h0000_0FFF);
     test_mode = 1'b0;
     core_wait(4);
   endtask
