@@ -183,6 +183,18 @@ signoff:
 signoff-run: $(FLOW_DIR)/8_final.gds $(FLOW_DIR)/8_final.def
 	signoff run signoff/$(DESIGN_TOP).toml -j $(SIGNOFF_JOBS) --out $(SIGNOFF_DIR)/$(DESIGN_TOP)
 
+# IR MAPS
+# Drawn from the per-pin voltages of the whole run (pass) and of the solve run; red is the drop limit.
+IR_LIMIT_PCT := 2.4
+.PHONY: ir-map
+ir-map: doc/ir_map_pass.png doc/ir_map_solve.png
+
+doc/ir_map_pass.png: $(SIGNOFF_DIR)/$(DESIGN_TOP)/ir/VDD.voltage.csv flow/ir_map.py
+	python3 flow/ir_map.py $(<D)/VDD.voltage.csv $(<D)/VSS.voltage.csv $@ --limit-pct $(IR_LIMIT_PCT)
+
+doc/ir_map_solve.png: $(SIGNOFF_DIR)/$(DESIGN_TOP)-solve/ir/VDD.voltage.csv flow/ir_map.py
+	python3 flow/ir_map.py $(<D)/VDD.voltage.csv $(<D)/VSS.voltage.csv $@ --limit-pct $(IR_LIMIT_PCT)
+
 signoff-solve: $(FLOW_DIR)/8_final.gds $(FLOW_DIR)/8_final.def
 	signoff run signoff/$(DESIGN_TOP).toml -D workload=solve --only power,ir -j $(SIGNOFF_JOBS) \
 	  --out $(SIGNOFF_DIR)/$(DESIGN_TOP)-solve

@@ -15,17 +15,21 @@ layout = db.Layout()
 layout.read(def_file, options)
 top = layout.top_cell()
 
-# Standard cells take the kit's layouts. Vias and the black boxes keep what the DEF and LEF gave them.
+# Standard cells take the kit's layouts and vias keep what the DEF gave them. The SRAMs have no layout in the
+# platform, so they stay empty cells, to be replaced by the memory's own GDS at chip level. Their LEF abstract
+# is no layout: its 24 nm pin squares and the obstruction 24 nm beside them break the M4 width and spacing
+# rules on their own.
 boxes = set(black_boxes.split(","))
 for cell in layout.each_cell():
-    if cell.cell_index() != top.cell_index() and cell.name not in boxes and not cell.name.startswith("VIA"):
+    if cell.cell_index() != top.cell_index() and not cell.name.startswith("VIA"):
         cell.clear()
 for path in cell_files.split(","):
     layout.read(path)
 
-# A cell left empty would be a hole in the GDS, a black box without its pins too.
+# Any other cell left empty would be a hole in the GDS.
 used = set(top.called_cells()) | {top.cell_index()}
-empty = sorted(layout.cell(index).name for index in used if layout.cell(index).is_empty())
+empty = sorted(layout.cell(index).name for index in used
+               if layout.cell(index).is_empty() and layout.cell(index).name not in boxes)
 if empty:
     print(f"MERGE cells without a layout: {' '.join(empty[:20])}")
     sys.exit(1)
