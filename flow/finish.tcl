@@ -34,8 +34,8 @@ save_stage 8_final
 write_verilog $flow_dir/8_final.v
 
 # GDS
-# The kit's cell layouts replace the LEF views in the streamed DEF. The SRAMs have no layout in the platform and
-# keep their LEF pins, so they stay black boxes.
+# The kit's cell layouts replace the LEF views in the streamed DEF. The SRAMs have no layout in the platform, so
+# they stay empty cells for the memory's own GDS at chip level.
 set cell_gds [lmap flavor {L R SL} { string cat $platform_dir/gds/asap7sc7p5t_28_${flavor}_220121a.gds }]
 set lefs [concat [list $tech_lef] $cell_lefs [lmap macro $macro_masters { string cat $platform_dir/lef/$macro.lef }]]
 exec klayout -zz -r flow/merge_gds.py \
