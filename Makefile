@@ -168,6 +168,8 @@ $(VERIFY_DIR)/8_final.vt.txt: $(VERIFY_DIR)/8_final.v flow/count_vt.py
 # runs, and the target fails if any failed.
 SIGNOFF_DIR  ?= build/signoff
 SIGNOFF_JOBS ?= 4
+# --record renews runs/signoff.csv from the whole run, which the record check compares later runs with.
+SIGNOFF_ARGS ?=
 SIGNOFF_OWN  := check-floorplan check-route clock-report vt-final scan-sim reset-x equiv
 .PHONY: signoff signoff-run signoff-solve vt-final
 
@@ -181,7 +183,7 @@ signoff:
 	echo "make signoff: every step passed"
 
 signoff-run: $(FLOW_DIR)/8_final.gds $(FLOW_DIR)/8_final.def
-	signoff run signoff/$(DESIGN_TOP).toml -j $(SIGNOFF_JOBS) --out $(SIGNOFF_DIR)/$(DESIGN_TOP)
+	signoff run signoff/$(DESIGN_TOP).toml $(SIGNOFF_ARGS) -j $(SIGNOFF_JOBS) --out $(SIGNOFF_DIR)/$(DESIGN_TOP)
 
 # IR MAPS
 # Drawn from the per-pin voltages of the whole run (pass) and of the solve run; red is the drop limit.
