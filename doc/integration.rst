@@ -72,3 +72,15 @@ every corner. The SRAMs have typical timing views only, so every path through
 a macro is an estimate at SS and FF. The abstract obstructs every layer that
 the block uses over its whole outline, M8 and M9 included, since those carry
 the block's grid up to the bumps.
+
+The Liberty models have limits that the top's constraints must make up for:
+
+- The model writer leaves out exceptions given with -to or -through (its log
+  says so). The functional constraints' scan-out delay (714 ps without clock
+  latency, no hold check) and the 714 ps bound between core_clk and
+  fabric_clk are therefore not in the models; the top applies them itself.
+- ahb_hprot and ahb_hburst are accepted and not used, and test_mode is held
+  low in the functional mode, so these ports have no timing arcs in the
+  models. The top treats them as static inputs.
+- The models describe the functional mode only. Scan shift is timed at the
+  top from the shift constraints with the netlist and SPEF.
