@@ -20,3 +20,8 @@ run 004 were on the SRAM abstracts written into the GDS; with the SRAMs as
 empty cells the deck passed. Each run has its record in this folder: "Trial
 synthesis and the lane count", "First placement at two lanes", "Clock tree,
 routing and GDS" and "Whole sign-off run and RTL freeze".
+
+signoff.csv holds the main figures of the whole sign-off run, for the record
+check to compare later runs with. It is generated: `make signoff
+SIGNOFF_ARGS=--record` writes it (the sign-off command's --record), and it is
+not edited by hand.
