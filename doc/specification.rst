@@ -70,12 +70,12 @@ coupling uses 25 taps per subframe, for zone offsets dx, dy from -2 to 2:
 step, and 14 the nearest to 13.5). A zone outside the 32 x 16 grid contributes
 0. One iteration, for both subframes with their own taps, is:
 
-1. Residual, for every zone z = (zx, zy):
+1. Residual, for every zone z = (zx, zy)::
 
        a_z = sum over dx, dy of c(dx, dy) x p[zx - dx, zy - dy]
        r_z = clamp((a_z >> 16) - t_z, -32768, 32767)        (16-bit signed)
 
-2. Gradient and step, for every zone:
+2. Gradient and step, for every zone::
 
        b_z = sum over dx, dy of c(dx, dy) x r[zx + dx, zy + dy]   (signed)
        g_z = b_z >> 16                                             (signed)
@@ -84,7 +84,7 @@ step, and 14 the nearest to 13.5). A zone outside the 32 x 16 grid contributes
    Step 2 uses only r, so p is updated for all zones from the residuals of
    step 1 (a Jacobi update).
 
-3. Total limit, over both subframes together:
+3. Total limit, over both subframes together::
 
        T = sum of p over the 1,024 zones of both subframes
        if T > TOTAL_LIMIT:
@@ -222,29 +222,29 @@ registers its inputs and its read data beside the macro. Read data appears
 three cycles after the request is presented to the wrapper. The wrappers gate
 the macro's clock with the request.
 
-============================  ==============  ========================================
-memory                        macro           content
-============================  ==============  ========================================
-kernel, subframe s, copy c    fakeram7_64x256  word w: sample row w / 2, columns
-(4)                                            16 (w mod 2) to 16 (w mod 2) + 15,
-                                               column n of the word in [16n+15:16n].
-                                               Both copies hold the same kernel; a row
-                                               is read whole as word 2r from copy 0 and
-                                               2r + 1 from copy 1.
-power, slot b, subframe s     fakeram7_128x64  word w: zones 4w to 4w + 3 in 16-bit
-(4)                                            slots, zone 4w in [15:0], power in
-                                               [11:0] of a slot
-statistics, slot b,           fakeram_256x64   word w: zones 2w and 2w + 1 in 32-bit
-subframe s (4)                                 halves, zone 2w in [31:0]. After
-                                               collection a half holds peak [11:0] and
-                                               mean [23:12]; during the solve, target
-                                               [11:0] and residual [31:16]
-field, row group g, bank k    fakeram_256x64   field point (fx, fy) of subframe s in
-(12)                                           group g = fy mod 2, bank
-                                               k = (fx / 4) mod 6, word
-                                               (27 s + fy / 2) x 4 + fx / 24, bits
-                                               [16 (fx mod 4) + 15 : 16 (fx mod 4)]
-============================  ==============  ========================================
+============================  ================  ========================================
+memory                        macro             content
+============================  ================  ========================================
+kernel, subframe s, copy c    fakeram7_64x256    word w: sample row w / 2, columns
+(4)                                              16 (w mod 2) to 16 (w mod 2) + 15,
+                                                 column n of the word in [16n+15:16n].
+                                                 Both copies hold the same kernel; a row
+                                                 is read whole as word 2r from copy 0 and
+                                                 2r + 1 from copy 1.
+power, slot b, subframe s     fakeram7_128x64    word w: zones 4w to 4w + 3 in 16-bit
+(4)                                              slots, zone 4w in [15:0], power in
+                                                 [11:0] of a slot
+statistics, slot b,           fakeram_256x64     word w: zones 2w and 2w + 1 in 32-bit
+subframe s (4)                                   halves, zone 2w in [31:0]. After
+                                                 collection a half holds peak [11:0] and
+                                                 mean [23:12]; during the solve, target
+                                                 [11:0] and residual [31:16]
+field, row group g, bank k    fakeram_256x64     field point (fx, fy) of subframe s in
+(12)                                             group g = fy mod 2, bank
+                                                 k = (fx / 4) mod 6, word
+                                                 (27 s + fy / 2) x 4 + fx / 24, bits
+                                                 [16 (fx mod 4) + 15 : 16 (fx mod 4)]
+============================  ================  ========================================
 
 A window of 24 consecutive points of one field row is one word from each of
 the six banks of its group. The field fetch reads a row pair (one row from

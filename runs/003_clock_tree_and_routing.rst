@@ -34,7 +34,7 @@ Name clash in the netlist
 -------------------------
 
 The first whole sign-off run on this layout stopped in its netlist checks
-(rtl, structure, crossings, equiv):
+(rtl, structure, crossings, equiv)::
 
     ERROR: Cannot add cell `\scan_en_tree_0_0' because a signal with the same
     name was already created

@@ -8,7 +8,7 @@ build of the whole flow.
 First run: the netlist could not be read
 ----------------------------------------
 
-The netlist checks (rtl, structure, crossings, equiv) stopped at once:
+The netlist checks (rtl, structure, crossings, equiv) stopped at once::
 
     ERROR: Cannot add cell `\scan_en_tree_0_0' because a signal with the same
     name was already created
@@ -43,7 +43,7 @@ Second run: crossings, an unread input and clock slew
   this run. Synthesis gave 112,742 cells against 114,740, since the reset no
   longer merged into that logic.
 
-The flow's clock report failed at the typical corner at the same time:
+The flow's clock report failed at the typical corner at the same time::
 
     CLOCK MISS core_clk: slew 62.3 ps at clkbuf_7_13__f_core_clk_trunk12743/A, over 60 ps
     CLOCK MISS core_clk: slew 61.4 ps at u_power_b1_s0.u_input_gate.u_icg/CLK, over 60 ps
@@ -61,7 +61,7 @@ Third run
 ---------
 
 The third run took 148 minutes. 25 checks passed, three failed and the goal
-was open (lines of the report, notes left out):
+was open (lines of the report, notes left out)::
 
     PASS  structure    7 of 7 items passed
     PASS  crossings    5 of 5 items passed
