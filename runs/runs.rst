@@ -1,17 +1,19 @@
 Runs
 ====
 
-=====  ===============================  ==============  ==========  ========  ========  ========  ==========  ============
-run    what                             stage reached   WNS (ps)    TNS (ns)  hold      overflow  DRC         area (um2)
-=====  ===============================  ==============  ==========  ========  ========  ========  ==========  ============
-001    trial synthesis, 4/3/2 lanes     synthesis       -241 est    -239 est  -         -         -           37,821 (4)
-002    first placement, 2 lanes         placement       -96.3       -7.08     -         0         -           35,405 std
-003    RTL long paths cut, repair at    GDS             +8.5        0.0       +6.8      0         0 router    40,743
-       placement, clock tree, routing
-004    frozen RTL, whole sign-off       GDS, sign-off   +9.3 (SO)   0.0       +7.4 (SO) 0         0 router,   40,688
-                                                        +0.3 flow                                 262 deck
-                                                                                                  -> 0
-=====  ===============================  ==============  ==========  ========  ========  ========  ==========  ============
+===  ==============================  =============  =========  ========  =========  ========  =========  ==========
+run  what                            stage reached  WNS (ps)   TNS (ns)  hold (ps)  overflow  DRC        area (um2)
+===  ==============================  =============  =========  ========  =========  ========  =========  ==========
+001  trial synthesis, 4/3/2 lanes    synthesis      -241 est   -239 est  -          -         -          37,821 (4)
+002  first placement, 2 lanes        placement      -96.3      -7.08     -          0         -          35,405 std
+003  RTL long paths cut, repair at   GDS            +8.5       0.0       +6.8       0         0 router   40,743
+     placement, clock tree, routing
+004  frozen RTL, whole sign-off      GDS, sign-off  +9.3 (SO)  0.0       +7.4 (SO)  0         0 router,  40,688
+                                                    +0.3 flow                                 262 deck
+                                                                                              -> 0
+005  clean build, make signoff,      GDS, sign-off  +9.3 (SO)  0.0       +7.4 (SO)  0         0 router,  40,688
+     record                                         +0.3 flow                                 0 deck
+===  ==============================  =============  =========  ========  =========  ========  =========  ==========
 
 WNS and hold are the flow's own, extracted after detailed routing, except
 where marked SO (sign-off's slack check: setup at SS, hold at FF). Area is
@@ -19,7 +21,8 @@ the standard cells' placed area from the flow's report. The deck markers of
 run 004 were on the SRAM abstracts written into the GDS; with the SRAMs as
 empty cells the deck passed. Each run has its record in this folder: "Trial
 synthesis and the lane count", "First placement at two lanes", "Clock tree,
-routing and GDS" and "Whole sign-off run and RTL freeze".
+routing and GDS", "Whole sign-off run and RTL freeze" and "Clean build, make
+signoff and the record".
 
 signoff.csv holds the main figures of the whole sign-off run, for the record
 check to compare later runs with. It is generated: `make signoff
