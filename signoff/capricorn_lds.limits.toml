@@ -88,8 +88,8 @@ load_ff = 5.0
 # THROUGHPUT AND LATENCY
 
 [[goal]]
-figure = "bench_pixels_per_kcycle"   # 4.0 Gpixel/s at 714 ps, a 240 Hz input
-min = 2857
+figure = "bench_pixels_per_kcycle"   # two lanes: 2.0 Gpixel/s at 714 ps, a 120 Hz input
+min = 1429
 
 [[goal]]
 figure = "bench_max_pixel_latency"   # pixel in to pixel out, cycles
@@ -98,3 +98,16 @@ max = 32
 [[goal]]
 figure = "bench_max_solve_cycles"    # last tap beat to field built
 max = 100000
+
+# OUTLINE AT RTL FREEZE
+
+[[goal]]
+figure = "die_area_um2"              # 298.24 x 213.03 um, 62% starting utilization
+min = 63500
+max = 63570
+
+[[goal]]
+figure = "die_aspect"
+value = "die_width_um / die_height_um"
+min = 1.395
+max = 1.405
