@@ -146,8 +146,9 @@ field.
 Pixel stream
 ~~~~~~~~~~~~
 
-The pixel input takes one beat per cycle when `LANES` is 4, and one beat every
-two cycles when `LANES` is 2 or 3. At the sof beat of a pixel frame with index
+The pixel input takes at most one beat every two cycles, as the block is built
+(`LANES` = 2, and so at 3). A four-lane build takes one beat per cycle, and the
+specification ("Parameter") gives what it does not meet. At the sof beat of a pixel frame with index
 k the block decides, once, how the frame is passed:
 
 =============================================  ===================================
@@ -169,19 +170,19 @@ pass early ends it in the same way. Unity gain passes every pixel unchanged. A f
 sof beat; every other frame from its own tap frame's set.
 
 The pixel input looks at each offered beat before it raises `pix_in_ready`.
-A sof after a complete frame, or the first sof after a reset, therefore waits
-outside the block, with ready low, until the sequencer has decided; this takes
-about 5 cycles when the field is ready. Between frames and after a reset, beats
-that are not a sof are taken and dropped one every three cycles. A sof that
-cuts a frame short cannot be foreseen: it is taken, and it waits inside while
-the block decides, with ready low from the next cycle.
+Within a frame, ready rises only in the cycle after a beat was offered, and
+only for a beat other than a sof. Every sof therefore waits outside the block,
+with ready low, until the sequencer has decided how its frame is passed: a sof
+after a complete frame, the first sof after a reset, and a sof that cuts a
+frame short alike. The decision takes about 5 cycles when the field is ready.
+A sof that cuts a frame short first lets the beats already taken enter the
+lanes, so its wait is a few cycles longer. Between frames and after a reset,
+beats that are not a sof are taken and dropped one every three cycles.
 
 Each output beat appears in the same order as the input beats. Pixel in to
-pixel out is at most 32 `core_clk` cycles when `pix_out_ready` is high (the
-bench measures it as `pixel_latency`). The one exception is the first beat of
-a frame whose sof cut the previous frame short: its wait inside counts, 32 to
-34 cycles when the field is ready and longer when it is not. `pix_out_ready` low stalls the pass; no
-beat is lost or repeated.
+pixel out is at most 32 `core_clk` cycles for every beat, sof beats included,
+when `pix_out_ready` is high (the bench measures it as `pixel_latency`).
+`pix_out_ready` low stalls the pass; no beat is lost or repeated.
 
 Laser link
 ~~~~~~~~~~

@@ -19,16 +19,25 @@ Parameter
 ---------
 
 `LANES` is the number of compensation lanes, a parameter of the top. Values
-2, 3 and 4 build. The default is 2: the trial synthesis gave 128,371 cells at
-four lanes, 120,444 at three and 111,889 at two, and two lanes come nearest the
-planned 84,000 cells (run record "Trial synthesis and the lane count"). The planned size of the
-block is corrected to 111,889 cells. The frozen RTL synthesizes to 112,718
-standard cells and 24 macros (run record "Whole sign-off run and RTL freeze"). With 4 lanes the pass takes one beat of
-four pixels per cycle, 5.6 Gpixel/s, enough for a 240 Hz input (2 x 3840 x
-2160 x 240 = 3.98 Gpixel/s, 2.84 pixels per cycle). With 2 or 3 lanes a beat
-takes two cycles, 2.8 Gpixel/s, which holds the part to 120 Hz. Three lanes
-bring no rate over two, because a beat of four pixels is never split across
-cycles in another way.
+2, 3 and 4 build. The block is built with two lanes and is a 120 Hz part. The
+trial synthesis gave 128,371 cells at four lanes, 120,444 at three and 111,889
+at two, and two lanes come nearest the planned 84,000 cells (run record "Trial
+synthesis and the lane count"). The planned size of the block is corrected to
+111,889 cells. The RTL with the pixel-port change of the first full pass's
+review synthesizes to 112,883 standard cells and 24 macros.
+
+With two lanes a beat of four pixels takes two cycles, 2.8 Gpixel/s. A 120 Hz
+input over both subframes needs 2 x 3840 x 2160 x 120 = 1.99 Gpixel/s, 1.43
+pixels per cycle. Three lanes bring no rate over two, because a beat is never
+split across cycles in another way.
+
+A 240 Hz grade (3.98 Gpixel/s, 2.84 pixels per cycle) needs four lanes, which
+take one beat per cycle, 5.6 Gpixel/s. At 128,371 cells it is larger than one
+level that sign-off fits on this machine, so it is not part of this design. Its
+pixel port would also take each beat in the cycle in which it is offered, so it
+could not look at a sof before taking it, and a sof that cuts a frame short
+would wait inside the block, over the 32-cycle latency bound. That grade needs
+an early frame-end signal from the reader as well.
 
 Arithmetic
 ----------

@@ -143,6 +143,10 @@ module lds_pixel_in
   // beat is looked at first: a sof then waits outside with ready low until the
   // sequencer grants it, and any other beat is taken alone and dropped. Within
   // a granted frame the port counts the beats and lowers ready after the last.
+  // With fewer than four lanes ready is high at most every other cycle, so
+  // ready rises only for a beat already on the pins that is not a sof. A sof
+  // that cuts a frame short then also waits outside until its grant, and its
+  // wait does not count in the latency of its beat.
   typedef enum logic [1:0] {
     PORT_SEEK,      // between frames, one beat at a time
     PORT_WAIT,      // sof offered, ready low until its grant
@@ -165,11 +169,17 @@ module lds_pixel_in
   logic        frame_open;
   logic        room;
   logic        ready_next;
+  logic        offer_plain;      // a beat other than a sof on the pins
+  logic        offer_sof;
+  logic        offer_taken;      // frame beats may be taken now
+  logic        cut_seen;         // a sof of another frame waits outside
 
   // The beat in the port flops was offered, not taken, and is not being taken now.
   assign look = in_valid & ~ready_sent & ~pix_in_ready;
-  assign unplanned_sof = arrived & in_sof & ~((port_mode == PORT_FRAME) & port_first);
   assign seek_take = (port_mode == PORT_SEEK) & look & ~in_sof;
+  assign offer_plain = pix_in_valid & ~pix_in_sof;
+  assign offer_sof = pix_in_valid & pix_in_sof;
+  assign cut_seen = (port_mode == PORT_FRAME) & ~port_first & look & in_sof;
 
   // Ready is registered: one beat may still arrive on the present ready.
   always_comb begin
@@ -188,13 +198,19 @@ module lds_pixel_in
   // every other cycle and beats do not queue up in front of the lanes. Ready
   // also allows for the beat in the port flops and the one that the present
   // ready may still bring.
+  // At four lanes ready may stay high, a beat cannot be looked at before it is
+  // taken, and a sof that cuts a frame short is taken and waits inside.
   if (LANES == 4) begin : gen_room_full
     assign room = (skid_count_next == 2'd0) | ((skid_count_next == 2'd1) & ~pix_in_ready);
+    assign unplanned_sof = arrived & in_sof & ~((port_mode == PORT_FRAME) & port_first);
+    assign offer_taken = 1'b1;
   end else begin : gen_room_half
     assign room = (skid_count_next == 2'd0) & ~pix_in_ready;
+    assign unplanned_sof = 1'b0;
+    assign offer_taken = offer_plain | (offer_sof & port_first);
   end
 
-  assign ready_next = room & ~unplanned_sof & (frame_open | seek_take);
+  assign ready_next = room & ~unplanned_sof & ((frame_open & offer_taken) | seek_take);
 
   always_ff @(posedge clk) begin
     if (rst_early) begin
@@ -253,7 +269,9 @@ module lds_pixel_in
             end
           end
           PORT_FRAME: begin
-            if (arrived && !port_loading && port_left == 23'd1) begin
+            if (cut_seen) begin
+              port_mode <= PORT_WAIT;
+            end else if (arrived && !port_loading && port_left == 23'd1) begin
               port_mode <= PORT_SEEK;
             end
           end
@@ -265,7 +283,7 @@ module lds_pixel_in
   end
 
   always_ff @(posedge clk) begin
-    if (port_mode == PORT_SEEK && look && in_sof) begin
+    if ((port_mode == PORT_SEEK && look && in_sof) || cut_seen) begin
       wait_frame <= in_frame;
     end
     if (pass_sof_grant) begin
@@ -321,7 +339,10 @@ module lds_pixel_in
   assign drop_beat = (state == IDLE) & head_valid & ~head_sof;
   assign request_inside = (state == IDLE) & head_valid & head_sof & settled;
   assign request_outside = (state == IDLE) & ~head_valid & (port_mode == PORT_WAIT) & settled;
-  assign early_end = (state == ACTIVE) & head_valid & head_sof & started;
+  // A frame ends early on a sof taken inside, or, once its taken beats have
+  // all been issued, on a sof waiting outside.
+  assign early_end = (state == ACTIVE) & started
+                   & ((head_valid & head_sof) | (~head_valid & ~rest_valid & (port_mode == PORT_WAIT)));
   assign issue_beat = (state == ACTIVE) & head_valid & ~(head_sof & started) & advance & ~rest_valid
                     & (~column_start | frame_unity | window_ready);
   assign head_take = drop_beat | issue_beat;
