@@ -52,9 +52,16 @@ if {[info exists ::env(CHECK_FAULT)]} {
 }
 
 # OUTLINE AND UTILIZATION
+# The specification's targets: a 1.4:1 outline and 62% starting utilization, with the outline that the RTL
+# freeze fixed.
+set die_aspect        1.4
+set start_utilization 0.62
+set frozen_die        {298.24 213.03}
 set aspect [expr {($die_x1 - $die_x0) / ($die_y1 - $die_y0)}]
-check [expr {abs($aspect - $die_aspect) < 0.01}] [format "die %.2f x %.2f um, %.3f:1 (target %.1f:1)" \
+check [expr {abs($aspect - $die_aspect) < 0.005}] [format "die %.2f x %.2f um, %.3f:1 (target %.1f:1)" \
     [expr {$die_x1 - $die_x0}] [expr {$die_y1 - $die_y0}] $aspect $die_aspect]
+check [expr {abs($die_x1 - $die_x0 - [lindex $frozen_die 0]) < 0.01 && abs($die_y1 - $die_y0 - [lindex $frozen_die 1]) < 0.01}] \
+    [format "die as frozen (%.2f x %.2f um)" {*}$frozen_die]
 
 set property [odb::dbDoubleProperty_find $block start_utilization]
 check [expr {$property ne "NULL" && $property ne ""}] "starting utilization recorded by the floorplan stage"

@@ -11,7 +11,7 @@ set db    [ord::get_db]
 set block [ord::get_db_block]
 set dbu   [$block getDefUnits]
 
-# CORE SIZE
+# STARTING UTILIZATION
 # Flops count as the scan flops that replace them after this stage.
 set cell_area 0.0
 set macro_area 0.0
@@ -28,16 +28,9 @@ foreach inst [$block getInsts] {
         set cell_area [expr {$cell_area + $area}]
     }
 }
-set core_target [expr {($cell_area + $macro_area) / $start_utilization}]
 
-# The die is 1.4 times as wide as it is high; the core lies core_margin inside it.
-set m $core_margin
-set a $die_aspect
-set die_height [expr {(2 * $m * ($a + 1) + sqrt(pow(2 * $m * ($a + 1), 2) - 4 * $a * (4 * $m * $m - $core_target))) / (2 * $a)}]
-set rows  [expr {int(ceil(($die_height - 2 * $m) / $row_height))}]
-set sites [expr {int(ceil(($a * ($rows * $row_height + 2 * $m) - 2 * $m) / $site_width))}]
-
-floorplan_rows $site $rows $sites $m
+# OUTLINE
+floorplan_rows $site $core_rows $core_sites $core_margin
 
 set core [$block getCoreArea]
 set die  [$block getDieArea]

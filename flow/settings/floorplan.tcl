@@ -1,7 +1,9 @@
 # OUTLINE
-set start_utilization 0.62      ;# standard cells (as scan flops) and macros over the core
-set die_aspect        1.4       ;# width over height
-set core_margin       2.16      ;# eight rows, forty sites
+# The outline was fixed at RTL freeze, from 62% starting utilization at 1.4:1: 773 rows of 5,443 sites,
+# a core of 293.92 x 208.71 um and a die of 298.24 x 213.03 um.
+set core_rows   773
+set core_sites  5443
+set core_margin 2.16            ;# eight rows, forty sites
 
 # Area that each flop gains when it becomes its scan twin.
 set scan_twins {
