@@ -15,10 +15,8 @@ EQUIV_LIBS := $(foreach vt,LVT RVT SLVT,$(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_SEQ
               $(foreach macro,$(MACROS),$(PLATFORM_DIR)/lib/NLDM/$(macro).lib)
 
 # STAGES
-# The stage files of the synthesis that made the netlist guide the proof. Those of a second synthesis of
-# the same text do not serve, as its netlist was seen to change with the paths of the sources and the
-# working folder. Every synthesis of the flow therefore writes them beside its netlist. The checker reads
-# no input through a link, so they are copied.
+# The stage files of the synthesis that made the netlist guide the proof, so every synthesis of the flow
+# writes them beside its netlist. The checker reads no input through a link, so they are copied.
 export SYNTH_STAGES ?= $(abspath $(FLOW_DIR)/stages)
 
 $(EQUIV_INPUTS)/stages/hints.lec: $(FLOW_DIR)/1_synth.v

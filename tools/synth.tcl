@@ -53,7 +53,15 @@ if {[info exists ::env(SYNTH_STAGES)] && $::env(SYNTH_STAGES) ne ""} {
 synthesize -effort $::env(SYNTH_EFFORT) {*}$stage_options
 
 # REPORTS
+# CPU time and peak memory change from run to run, so they go to the log only and results.txt can be
+# compared between builds.
 report_results > $out_dir/results.txt
+set channel [open $out_dir/results.txt]
+set lines [split [read -nonewline $channel] \n]
+close $channel
+set channel [open $out_dir/results.txt w]
+puts $channel [join [lsearch -all -inline -not -regexp $lines {^(cpu|peak memory) }] \n]
+close $channel
 report_results
 report_cell_usage -flat > $out_dir/cells.txt
 report_estimate > $out_dir/estimate.txt
