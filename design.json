@@ -71,6 +71,7 @@
       "+test=kernel",
       "+test=registers",
       "+test=skip",
+      "+test=cut",
       "+test=random_start +seed=1"
     ],
     "timescale": "1ns/1ps"

@@ -21,10 +21,7 @@ module capricorn_lds_tb;
   // LIMITS OF THE SPECIFICATION
   localparam int CORE_RESET_CYCLES   = 16;
   localparam int FABRIC_RESET_CYCLES = 8;
-  localparam longint LATENCY_LIMIT   = 32;
-  // The interface's one exception: the first beat of a frame whose sof cut the
-  // previous frame short may take 32 to 34 cycles when the field is ready.
-  localparam longint CUT_SOF_LATENCY_LIMIT = 34;
+  localparam longint LATENCY_LIMIT   = 32;      // every beat, sof beats included
   localparam longint SOLVE_LIMIT     = 100000;
   localparam int ANSWER_LIMIT        = 16;      // fabric cycles for a kernel write or a COMMIT
   localparam int STATE_AGE           = 16;      // fabric cycles
@@ -32,7 +29,7 @@ module capricorn_lds_tb;
   // BENCH SIZES
   localparam int MAX_BEATS  = 30720;
   localparam int MAX_FRAMES = 8;
-  localparam int MAX_PASSES = 8;
+  localparam int MAX_PASSES = 10;
   localparam int NONE       = 255;
 
   // Processes that wait on a clock edge drive the design's inputs this long
@@ -207,7 +204,6 @@ module capricorn_lds_tb;
   int     error_count = 0;
   int     error_print_limit = 40;
   bit     checks_armed = 0;
-  bit     output_backpressure = 0;
   longint watchdog_cycles = 400000;
   int     core_reset_count = 0;
 
@@ -253,6 +249,7 @@ module capricorn_lds_tb;
   int      max_latency = 0;
   int      max_latency_after_sof = 0;
   int      max_latency_cut_sof = 0;
+  int      latency_beats = 0;              // output beats held to the latency bound
 
 
   // STREAM STATE
@@ -665,6 +662,7 @@ module capricorn_lds_tb;
   logic [31:0] out_random = 32'hBB67_AE85;
   bit          out_waiting = 0;
   logic [148:0] out_held;
+  longint      out_ready_low_cycle = -1;     // last edge that saw pix_out_ready low
 
   // Full-scale checker pixels must come out grey and zero pixels must stay zero.
   function automatic bit checker_output_ok(input logic [143:0] data, input logic [143:0] source);
@@ -706,23 +704,21 @@ module capricorn_lds_tb;
           fail($sformatf("pass %0d beat %0d: sof, eol, sub, frame %b %b %b %0d, expected %b %b %b %0d", entry.pass, entry.beat,
                          pix_out_sof, pix_out_eol, pix_out_sub, pix_out_frame, entry.sof, entry.eol, entry.sub, entry.frame));
         latency = core_cycle - entry.cycle;
-        if (!output_backpressure) begin
-          if (entry.after_cut) begin
-            if (latency > longint'(max_latency_cut_sof))
-              max_latency_cut_sof = int'(latency);
-            if (latency > CUT_SOF_LATENCY_LIMIT)
-              fail($sformatf("pass %0d beat %0d (sof after a cut frame): %0d cycles from input to output",
-                             entry.pass, entry.beat, latency));
-          end
-          else begin
-            if (latency > longint'(max_latency))
-              max_latency = int'(latency);
-            if (!entry.sof && latency > longint'(max_latency_after_sof))
-              max_latency_after_sof = int'(latency);
-            if (latency > LATENCY_LIMIT)
-              fail($sformatf("pass %0d beat %0d: %0d cycles from input to output", entry.pass, entry.beat, latency));
-          end
+
+        // latency bound, with pix_out_ready high since the input handshake
+        if (out_ready_low_cycle < entry.cycle) begin
+          latency_beats++;
+          if (latency > longint'(max_latency))
+            max_latency = int'(latency);
+          if (!entry.sof && latency > longint'(max_latency_after_sof))
+            max_latency_after_sof = int'(latency);
+          if (entry.after_cut && latency > longint'(max_latency_cut_sof))
+            max_latency_cut_sof = int'(latency);
+          if (latency > LATENCY_LIMIT)
+            fail($sformatf("pass %0d beat %0d%s: %0d cycles from input to output", entry.pass, entry.beat,
+                           entry.after_cut ? " (sof that cut the previous frame short)" : "", latency));
         end
+
         if (pass_out_beats[entry.pass] == 0) begin
           pass_first_out_cycle[entry.pass] = core_cycle;
           pass_first_out_time[entry.pass] = $realtime;
@@ -736,6 +732,8 @@ module capricorn_lds_tb;
         pass_last_out_time[entry.pass] = $realtime;
       end
     end
+    if (pix_out_ready !== 1'b1)
+      out_ready_low_cycle = core_cycle;
     if (!noise_active) begin
       case (out_ready_mode)
         READY_LOW:    pix_out_ready <= 1'b0;
@@ -1468,7 +1466,6 @@ module capricorn_lds_tb;
     load_case("backpressure", 3);
     write_config(0);
     kernel_load();
-    output_backpressure = 1;
     out_ready_mode = READY_LOW;
     laser_ready_mode = READY_LOW;
     queue_tap(0);
@@ -1852,7 +1849,6 @@ module capricorn_lds_tb;
     kernel_commit();
 
     // a load opened while both frames wait, kept waiting by a stalled pass 0
-    output_backpressure = 1;
     out_ready_mode = READY_LOW;
     fabric_wait(8);
     reg_write(ADDR_KERNEL_CTRL, 32'h1);
@@ -2081,6 +2077,107 @@ module capricorn_lds_tb;
     report_latency();
   endtask
 
+  // Pixel frames of the smallest size cut short by the next sof at several
+  // points. At two cuts the next frame's field is built. At the others its tap
+  // frame is still being collected, its solve or field build waits, or its tap
+  // frame ends incomplete and the frame passes at unity. The cutting sofs are
+  // held to the same latency bound as every other beat.
+  localparam int LINE_BEATS     = 32;      // 128 pixels
+  localparam int SUBFRAME_BEATS = 512;     // 16 lines
+
+  task automatic wait_field(input int index, input string when);
+    logic [31:0] state;
+    longint limit;
+    limit = core_cycle + 60000;           // a solve and field build take about 40,000
+    do begin
+      fabric_wait(8);
+      reg_read(ADDR_STATE, state);
+    end while (!(state[8] === 1'b1 && state[7:6] === 2'(index)) && core_cycle < limit);
+    if (!(state[8] === 1'b1 && state[7:6] === 2'(index)))
+      fail($sformatf("no field of index %0d built %s", index, when));
+  endtask
+
+  task automatic run_cut();
+    int beats;
+    watchdog_cycles = 400000;
+    load_case("cut", 8);
+    write_config(0);
+    kernel_load();
+
+    // field built: a unity pass cut after its first beat
+    queue_tap(0);
+    wait_field(0, "after tap frame 0");
+    queue_pass(0, 0, NONE, 3, 0, 0, 1);
+    queue_pass(1, 0, 0, 0, 0, 0, 5 * LINE_BEATS + LINE_BEATS / 2);
+
+    // tap frame still being collected: cut mid-line in line 5
+    wait_pass_sof(1);
+    tap_gap_percent = 60;
+    queue_tap(1);
+    queue_pass(2, 1, 1, 1, 1, 0, 3 * LINE_BEATS);
+    wait_tap(1);
+    tap_gap_percent = 0;
+
+    // solve or field build pending: cut at the end of line 2
+    queue_tap(2);
+    queue_pass(3, 2, 2, 2, 2, 0, frame_beats(2) - 10);
+
+    // tap frame cut short in turn: cut in the last line, the next frame at unity
+    wait_pass_beats(3, frame_beats(2) - 14);
+    tap_gap_percent = 50;
+    queue_tap(3, frame_beats(3) / 2 + 2 * LINE_BEATS);
+    queue_tap(4);
+    queue_tap(5);
+    queue_pass(4, 4, NONE, 3, 4, 0, frame_beats(4) / 2 + 7 * LINE_BEATS + 5);
+    wait_tap(3);
+    tap_gap_percent = 0;
+
+    // field built: the unity pass cut in line 7 of subframe 1
+    wait_pass_out(4);
+    wait_field(0, "after tap frame 4 while a unity pass was cut");
+    queue_pass(5, 4, 4, 0, 4, 0, frame_beats(4) / 2);
+
+    // solve or field build pending: cut at the end of subframe 0, and again
+    // after the first beat, with the next sof offered in the following cycle
+    queue_pass(6, 5, 5, 1, 5, 0, 1);
+    queue_tap(6);
+    queue_pass(7, 6, 6, 2, 6);
+    wait_all();
+
+    // tap frame still being collected: a unity pass cut after the first beat
+    tap_gap_percent = 60;
+    queue_tap(7);
+    while (!tap_started[7]) @(posedge core_clk);
+    queue_pass(8, 4, NONE, 0, 4, 0, 1);
+    queue_pass(9, 7, 7, 3, 7);
+    wait_all();
+
+    if (tap_last_cycle[1] <= pass_offer_cycle[2])
+      fail("tap frame 1 ended before the sof of pass 2 was offered");
+    if (tap_last_cycle[2] >= pass_offer_cycle[3])
+      fail("tap frame 2 had not ended when the sof of pass 3 was offered");
+    if (tap_last_cycle[3] <= pass_offer_cycle[4])
+      fail("tap frame 3 ended before the sof of pass 4 was offered");
+    if (pass_offer_cycle[7] != pass_sof_cycle[6] + 1)
+      fail("the sof of pass 7 was not offered in the cycle after the sof of pass 6");
+    if (tap_last_cycle[7] <= pass_offer_cycle[9])
+      fail("tap frame 7 ended before the sof of pass 9 was offered");
+    for (int p = 0; p < 9; p++) begin
+      if (p == 7)
+        continue;
+      beats = pass_beats[p];
+      $display("pass %0d cut after %0d beats (subframe %0d, line %0d): the sof of pass %0d waited %0d cycles at the port and left %0d cycles after its input",
+               p, beats, (beats - 1) / SUBFRAME_BEATS, ((beats - 1) % SUBFRAME_BEATS) / LINE_BEATS, p + 1,
+               pass_sof_cycle[p + 1] - pass_offer_cycle[p + 1], pass_first_out_cycle[p + 1] - pass_sof_cycle[p + 1]);
+    end
+    if (!laser_done[0] || !laser_done[1] || !laser_done[2] || laser_started[3] || !laser_done[4] || !laser_done[5]
+        || !laser_done[6] || !laser_done[7])
+      fail("link sets are not those of frames 0, 1, 2 and 4 to 7");
+    check_passes(10);
+    check_events(1, 3, 0, 0);
+    report_latency();
+  endtask
+
   // Resets at their minimum length from a random start state, then
   // alone and together at random points of a frame's life.
   task automatic random_reset(input int frame, input int kind, inout logic [31:0] state);
@@ -2131,7 +2228,6 @@ module capricorn_lds_tb;
     write_config(0);
     kernel_load();
 
-    output_backpressure = 1;
     tap_gap_percent = 5 + state % 20;
     pixel_gap_percent = 5 + (state >> 8) % 20;
     out_ready_mode = READY_RANDOM;
@@ -2240,6 +2336,7 @@ module capricorn_lds_tb;
       "kernel":      run_kernel();
       "registers":   run_registers();
       "skip":        run_skip();
+      "cut":         run_cut();
       "random_start": run_random_start();
       "full4k":      run_full4k();
       default:       fail($sformatf("no test %s", test_name));
@@ -2247,6 +2344,7 @@ module capricorn_lds_tb;
     core_wait(200);
     if (expect_queue.size() != 0 || laser_queue.size() != 0 || laser_active)
       fail("outputs still expected at the end of the run");
+    $display("output beats held to the latency bound: %0d", latency_beats);
     $display("FIGURE cycles %0d", core_cycle);
     if (error_count == 0)
       $display("BENCH PASS");
