@@ -146,7 +146,9 @@ module lds_pixel_in
   // With fewer than four lanes ready is high at most every other cycle, so
   // ready rises only for a beat already on the pins that is not a sof. A sof
   // that cuts a frame short then also waits outside until its grant, and its
-  // wait does not count in the latency of its beat.
+  // wait does not count in the latency of its beat. The granted sof is taken
+  // on the first ready after its grant: port_first clears only when it
+  // arrives, a cycle later, so ready_sent marks it as taken meanwhile.
   typedef enum logic [1:0] {
     PORT_SEEK,      // between frames, one beat at a time
     PORT_WAIT,      // sof offered, ready low until its grant
@@ -207,7 +209,7 @@ module lds_pixel_in
   end else begin : gen_room_half
     assign room = (skid_count_next == 2'd0) & ~pix_in_ready;
     assign unplanned_sof = 1'b0;
-    assign offer_taken = offer_plain | (offer_sof & port_first);
+    assign offer_taken = offer_plain | (offer_sof & port_first & ~ready_sent);
   end
 
   assign ready_next = room & ~unplanned_sof & ((frame_open & offer_taken) | seek_take);
