@@ -2,7 +2,8 @@
 
 CTS_INPUTS    := flow/cts.tcl $(COMMON_INPUTS) flow/settings/place.tcl $(FUNC_SDC)
 ROUTE_INPUTS  := flow/route.tcl $(COMMON_INPUTS) flow/settings/place.tcl flow/settings/pdn.tcl $(FUNC_SDC)
-FINISH_INPUTS := flow/finish.tcl flow/merge_gds.py $(COMMON_INPUTS) flow/settings/pdn.tcl
+FINISH_INPUTS := flow/finish.tcl flow/merge_gds.py flow/extract.tcl flow/final_timing.tcl $(COMMON_INPUTS) \
+                 flow/settings/pdn.tcl $(FUNC_SDC) $(SHIFT_SDC)
 CLOCK_INPUTS  := flow/clock_report.tcl $(COMMON_INPUTS) $(FUNC_SDC) $(SHIFT_SDC)
 
 # CLOCK TREE, ROUTING, FILL AND GDS
@@ -16,7 +17,7 @@ $(FLOW_DIR)/6_cts.odb: $(FLOW_DIR)/5_place.odb $(STAMPS)/cts.sum
 $(FLOW_DIR)/7_route.odb: $(FLOW_DIR)/6_cts.odb $(STAMPS)/route.sum
 	$(call layout,flow/route.tcl,$(FLOW_DIR)/7_route.log)
 
-$(FLOW_DIR)/8_final.odb $(FLOW_DIR)/8_final.def $(FLOW_DIR)/8_final.v $(FLOW_DIR)/8_final.gds &: \
+$(FLOW_DIR)/8_final.odb $(FLOW_DIR)/8_final.def $(FLOW_DIR)/8_final.v $(FLOW_DIR)/8_final.gds $(FLOW_DIR)/8_final.spef &: \
 		$(FLOW_DIR)/7_route.odb $(STAMPS)/finish.sum
 	$(call layout,flow/finish.tcl,$(FLOW_DIR)/8_final.log)
 

@@ -45,3 +45,28 @@ exec klayout -zz -r flow/merge_gds.py \
     -rd lef_files=[join $lefs ,] \
     -rd cell_files=[join $cell_gds ,] \
     -rd black_boxes=[join $macro_masters ,] >@ stdout 2>@ stderr
+
+# FINAL TIMING
+# The router's own extraction reads about a tenth more wire capacitance than OpenROAD's extractor with the same
+# rules, which sign-off runs, and so left the worst setup slack 9 ps under sign-off's. The final figures are
+# therefore timed on OpenROAD's extraction of the written DEF, each corner and mode in a session of its own.
+exec openroad -no_init -no_splash -threads 1 -exit -log $flow_dir/8_final.extract.log flow/extract.tcl > /dev/null 2>@ stderr
+
+set lines {}
+foreach {corner mode} {slow func slow shift fast func fast shift} {
+    set report $flow_dir/8_final.timing_${corner}_$mode.txt
+    file delete $report
+    set ::env(TIMING_CORNER) $corner
+    set ::env(TIMING_MODE) $mode
+    exec [info nameofexecutable] -no_init -no_splash -threads [ord::thread_count] -exit \
+        -log $flow_dir/8_final.timing_${corner}_$mode.log flow/final_timing.tcl > /dev/null 2>@ stderr
+    set file [open $report]
+    lappend lines [gets $file]
+    close $file
+}
+set file [open $flow_dir/8_final.timing.txt w]
+puts $file [join $lines \n]
+close $file
+foreach line $lines {
+    puts "FINISH $line"
+}
