@@ -34,7 +34,9 @@ if empty:
     print(f"MERGE cells without a layout: {' '.join(empty[:20])}")
     sys.exit(1)
 
+# No dates in the header, so that a rebuild gives the same bytes.
 save = db.SaveLayoutOptions()
+save.gds2_write_timestamps = False
 save.select_cell(top.cell_index())
 layout.write(gds_file, save)
 print(f"MERGE wrote {gds_file}: top cell {top.name}, {len(used) - 1} cells below it")
