@@ -1,9 +1,11 @@
 .PHONY: cts route finish clock-report clock-report-selftest
 
-CTS_INPUTS    := flow/cts.tcl $(COMMON_INPUTS) flow/settings/place.tcl $(FUNC_SDC)
+CTS_INPUTS    := flow/cts.tcl flow/scan_reorder.tcl $(COMMON_INPUTS) flow/settings/place.tcl flow/settings/scan.tcl \
+                 $(FUNC_SDC) $(SHIFT_SDC)
 ROUTE_INPUTS  := flow/route.tcl $(COMMON_INPUTS) flow/settings/place.tcl flow/settings/pdn.tcl $(FUNC_SDC)
 FINISH_INPUTS := flow/finish.tcl flow/merge_gds.py flow/extract.tcl flow/final_timing.tcl $(COMMON_INPUTS) \
                  flow/settings/pdn.tcl $(FUNC_SDC) $(SHIFT_SDC)
+PLACE_INPUTS  += flow/scan_reorder.tcl
 CLOCK_INPUTS  := flow/clock_report.tcl $(COMMON_INPUTS) $(FUNC_SDC) $(SHIFT_SDC)
 
 # CLOCK TREE, ROUTING, FILL AND GDS

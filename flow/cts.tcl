@@ -1,5 +1,7 @@
 source flow/settings/common.tcl
 source flow/settings/place.tcl
+source flow/settings/scan.tcl
+source flow/scan_reorder.tcl
 
 # CORNERS AND MODES
 # Both modes are timed at the slow and the fast corner. Setup is repaired at the slow corner and hold at both.
@@ -146,6 +148,12 @@ clock_tree_bounded $tree_skew $tree_slew -buf_list $tree_buffers -root_buf $root
     -distance_between_buffers $tree_reach
 report_cts
 
+# SCAN CHAINS ON THE TREE
+# The chains were stitched by location before the tree existed, so neighbours in a chain often hang on
+# different leaves and their shift paths see the skew between them. They are stitched again so that each
+# leaf's or clock gate's flops follow one another.
+restitch_by_clock $flow_dir/scan_chains.txt
+
 # MEMORY CLOCK BUFFERS
 # Each memory gets its own BUFx12f at its clock pin, after its gate, and the gate stands beside it.
 set memory_buffer BUFx12f_ASAP7_75t_L
@@ -190,26 +198,10 @@ while {[llength $nets]} {
     set nets $next
 }
 
-estimate_parasitics -placement
-set tap_buffers {}
-foreach memory $memories {
-    lassign $memory macro gate gated registers
-    if {![llength $registers]} { error "[$macro getName]: no pin registers found" }
+# Hangs a memory's gate on the candidate that brings its clock pin nearest to the target arrival.
+proc hang_memory {macro gate taps target} {
+    global block tap_master tap_slew
     lassign [[$macro findITerm clk] getAvgXY] ok pin_x pin_y
-    set taps {}
-    set target 0.0
-    foreach register $registers {
-        set path [clock_path [$register findITerm CLK]]
-        foreach net [lrange $path 1 4] { dict set taps [$net getName] $net }
-        set target [expr {$target + [get_property [pin_of [$register findITerm CLK]] arrival_max_rise]}]
-    }
-    set target [expr {$target / [llength $registers]}]
-    foreach net $inner_nets {
-        if {[driver $net] eq ""} continue
-        lassign [[driver $net] getAvgXY] ok x y
-        if {(abs($x - $pin_x) + abs($y - $pin_y)) / double($dbu) <= $tap_reach} { dict set taps [$net getName] $net }
-    }
-
     set tap_buffer [odb::dbInst_create $block [[ord::get_db] findMaster $tap_master] "[$macro getName]_clock_tap_buffer"]
     set tap_net [odb::dbNet_create $block "[$macro getName]_clock_tap"]
     $tap_buffer setLocation $pin_x $pin_y
@@ -239,15 +231,81 @@ foreach memory $memories {
     if {$buffered} {
         [$tap_buffer findITerm A] connect $net
         [$gate findITerm CLK] connect $tap_net
-        lappend tap_buffers [$tap_buffer getName]
     } else {
         [$gate findITerm CLK] connect $net
         odb::dbInst_destroy $tap_buffer
         odb::dbNet_destroy $tap_net
     }
-    puts [format "CTS %s on %s%s of %d taps: %+.1f ps from its %d pin registers (%.1f ps), slew %.1f ps" \
-        [$macro getName] [$net getName] [expr {$buffered ? " through a tap buffer" : ""}] [dict size $taps] \
-        $offset [llength $registers] $target $slew]
+    return [format "on %s%s of %d taps: %+.1f ps from its target (%.1f ps), slew %.1f ps" \
+        [$net getName] [expr {$buffered ? " through a tap buffer" : ""}] [dict size $taps] $offset $target $slew]
+}
+
+proc unhang_memory {macro gate} {
+    global block
+    [$gate findITerm CLK] disconnect
+    set tap_buffer [$block findInst "[$macro getName]_clock_tap_buffer"]
+    if {$tap_buffer ne "NULL"} {
+        set tap_net [[$tap_buffer findITerm Y] getNet]
+        odb::dbInst_destroy $tap_buffer
+        odb::dbNet_destroy $tap_net
+    }
+}
+
+estimate_parasitics -placement
+set plans {}
+foreach memory $memories {
+    lassign $memory macro gate gated registers
+    if {![llength $registers]} { error "[$macro getName]: no pin registers found" }
+    lassign [[$macro findITerm clk] getAvgXY] ok pin_x pin_y
+    set taps {}
+    set target 0.0
+    foreach register $registers {
+        set path [clock_path [$register findITerm CLK]]
+        foreach net [lrange $path 1 4] { dict set taps [$net getName] $net }
+        set target [expr {$target + [get_property [pin_of [$register findITerm CLK]] arrival_max_rise]}]
+    }
+    set target [expr {$target / [llength $registers]}]
+    foreach net $inner_nets {
+        if {[driver $net] eq ""} continue
+        lassign [[driver $net] getAvgXY] ok x y
+        if {(abs($x - $pin_x) + abs($y - $pin_y)) / double($dbu) <= $tap_reach} { dict set taps [$net getName] $net }
+    }
+    lappend plans [list $taps $target]
+    puts "CTS [$macro getName] [hang_memory $macro $gate $taps $target] for its [llength $registers] pin registers"
+}
+
+# MEMORY CLOCK ADVANCE
+# A memory hung at its registers' mean arrival meets its 50 ps input hold with buffers alone, and each of those
+# costs the input path as much setup slack as an earlier clock would. A memory whose inputs and gate enable
+# have setup slack at the slow corner is therefore hung earlier, by its worst input hold shortfall at most and
+# by no more than that slack less a margin kept for repair and routing.
+set advance_margin 30.0         ;# ps of setup slack left on the memory's inputs
+set advance_step   5.0          ;# ps, smaller advances are not worth a new tap
+set hold_margin    10.0         ;# ps, also the margin of hold repair
+estimate_parasitics -placement
+foreach memory $memories plan $plans {
+    lassign $memory macro gate gated registers
+    lassign $plan taps target
+    set setup [get_property [pin_of [$gate findITerm ENA]] slack_max]
+    set hold 1e9
+    foreach iterm [$macro getITerms] {
+        if {![$iterm isInputSignal] || [[$iterm getMTerm] getName] eq "clk"} continue
+        set net [$iterm getNet]
+        if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
+        set setup [expr {min($setup, [get_property [pin_of $iterm] slack_max])}]
+        set hold [expr {min($hold, [get_property [pin_of $iterm] slack_min])}]
+    }
+    set advance [expr {min($setup - $advance_margin, $hold_margin - $hold)}]
+    puts [format "CTS %s inputs: setup slack %.1f ps, hold slack %.1f ps, advance %.1f ps" \
+        [$macro getName] $setup $hold [expr {max($advance, 0.0)}]]
+    if {$advance < $advance_step} continue
+    unhang_memory $macro $gate
+    puts "CTS [$macro getName] [hang_memory $macro $gate $taps [expr {$target - $advance}]] after the advance"
+}
+set tap_buffers {}
+foreach memory $memories {
+    set tap_buffer [$block findInst "[[lindex $memory 0] getName]_clock_tap_buffer"]
+    if {$tap_buffer ne "NULL"} { lappend tap_buffers [$tap_buffer getName] }
 }
 
 # The memory clock buffers and tap buffers stay as they are through repair.
@@ -318,7 +376,6 @@ if {[sta::worst_slack -max] < 0} {
     repair_timing -setup
 }
 
-set hold_margin 10
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement
 check_placement

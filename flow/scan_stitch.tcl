@@ -1,68 +1,4 @@
-# The clock port that reaches a pin, through buffers, inverters and clock gates.
-proc clock_root {net} {
-    for {set depth 0} {$depth < 32} {incr depth} {
-        foreach bterm [$net getBTerms] {
-            if {[$bterm getIoType] eq "INPUT"} { return [$bterm getName] }
-        }
-        set driver ""
-        foreach iterm [$net getITerms] {
-            if {[$iterm isOutputSignal]} { set driver $iterm }
-        }
-        if {$driver eq ""} { return "" }
-        set inst [$driver getInst]
-        set next ""
-        foreach pin {CLK A} {
-            set iterm [$inst findITerm $pin]
-            if {$iterm ne "NULL" && $iterm ne ""} { set next [$iterm getNet] ; break }
-        }
-        if {$next eq "" || $next eq "NULL"} { return "" }
-        set net $next
-    }
-    return ""
-}
-
-proc location {inst} {
-    lassign [$inst getLocation] x y
-    list $x $y
-}
-
-# A first stage takes its data straight from a flop of the other clock.
-proc first_stage {inst domain} {
-    set net [[$inst findITerm D] getNet]
-    if {$net eq "NULL"} { return 0 }
-    foreach iterm [$net getITerms] {
-        if {![$iterm isOutputSignal]} continue
-        set source [$iterm getInst]
-        if {[string match SDFH* [[$source getMaster] getName]] || [string match DFFHQN* [[$source getMaster] getName]]} {
-            set clock [clock_root [[$source findITerm CLK] getNet]]
-            if {[dict exists $::scan_domains $clock] && $clock ne $domain} { return 1 }
-        }
-    }
-    return 0
-}
-
-proc output_net {inst} {
-    set iterm [$inst findITerm QN]
-    set net [$iterm getNet]
-    if {$net eq "NULL"} {
-        set net [odb::dbNet_create [ord::get_db_block] "[$inst getName]_scan_q"]
-        $iterm connect $net
-    }
-    return $net
-}
-
-# Chain ends must leave no synchronizer's first stage on the port, and must not share a port's net.
-proc fit_end {chain domain} {
-    for {set back 1} {$back <= [llength $chain]} {incr back} {
-        set index [expr {[llength $chain] - $back}]
-        set inst [lindex $chain $index]
-        if {[first_stage $inst $domain]} continue
-        set net [[$inst findITerm QN] getNet]
-        if {$net ne "NULL" && [llength [$net getBTerms]] > 0} continue
-        return [concat [lreplace $chain $index $index] [list $inst]]
-    }
-    error "no flop can end a $domain chain"
-}
+source flow/scan_reorder.tcl
 
 # West to east in stripes; each stripe runs north in its west half and back south in its east half,
 # so that a chain starts and ends near the scan pins on the south edge.
@@ -72,12 +8,6 @@ proc order_stripe {flops} {
     set north [lsort -integer -index 2 [lrange $by_x 0 [expr {$half - 1}]]]
     set south [lsort -integer -decreasing -index 2 [lrange $by_x $half end]]
     lmap entry [concat $north $south] { lindex $entry 0 }
-}
-
-proc port_bit {name index} {
-    set bterm [[ord::get_db_block] findBTerm "$name\[$index\]"]
-    if {$bterm eq "NULL"} { error "no port $name\[$index\]" }
-    return $bterm
 }
 
 proc stitch {chain index} {
@@ -115,15 +45,7 @@ proc stitch {chain index} {
 set block [ord::get_db_block]
 
 # DOMAINS
-set scan_domains [dict create core_clk {} fabric_clk {}]
-foreach inst [$block getInsts] {
-    if {![string match SDFH* [[$inst getMaster] getName]]} continue
-    set clock [clock_root [[$inst findITerm CLK] getNet]]
-    if {![dict exists $scan_domains $clock]} {
-        error "[$inst getName] is clocked from '$clock', which has no chain"
-    }
-    dict lappend scan_domains $clock $inst
-}
+set scan_domains [scan_domains]
 
 # CORE CHAINS
 set core_flops [lmap entry [lsort -integer -index 1 [lmap inst [dict get $scan_domains core_clk] { list $inst {*}[location $inst] }]] { lindex $entry 0 }]
@@ -134,13 +56,13 @@ for {set index 0} {$index < $core_chains} {incr index} {
     set last  [expr {($index + 1) * $count / $core_chains - 1}]
     set chain [fit_end [order_stripe [lrange $core_flops $first $last]] core_clk]
     stitch $chain $index
-    puts $record "chain $index core_clk [llength $chain] [join [lmap inst $chain { $inst getName }]]"
+    write_chain $record $index core_clk $chain
 }
 
 # FABRIC CHAIN
 set chain [fit_end [order_stripe [dict get $scan_domains fabric_clk]] fabric_clk]
 stitch $chain $fabric_chain
-puts $record "chain $fabric_chain fabric_clk [llength $chain] [join [lmap inst $chain { $inst getName }]]"
+write_chain $record $fabric_chain fabric_clk $chain
 close $record
 
 puts "SCAN stitched $count core flops into $core_chains chains and [llength $chain] fabric flops into one"
