@@ -3,6 +3,10 @@ SYNTH_EFFORT ?= medium
 LEAK_PRICE ?= 0.08
 LANES ?=
 
+# Versions and settings that every stage's stamp holds, so that a stage reruns when one of them changes.
+STAMP_SETTINGS := $(shell gatesyn --version; laypnr --version) THREADS=$(THREADS) SYNTH_EFFORT=$(SYNTH_EFFORT) \
+	LEAK_PRICE=$(LEAK_PRICE)
+
 SYNTHESIZE = DESIGN_TOP=$(DESIGN_TOP) SYNTH_DIR=$(FLOW_DIR) PLATFORM_DIR=$(PLATFORM_DIR) \
 	MACROS="$(MACROS)" RTL_FILES="$(RTL_FILES)" SYNTH_SDC=$(FUNC_SDC) THREADS=$(THREADS) \
 	SYNTH_EFFORT=$(SYNTH_EFFORT) LEAK_PRICE=$(LEAK_PRICE) LANES=$(LANES) gatesyn tools/synth.tcl
