@@ -17,8 +17,10 @@ flow: place check-floorplan
 
 # CONTENT STAMPS
 # A stage reruns when the content of its committed inputs changes, not their dates.
-COMMON_INPUTS    := flow/settings/common.tcl tools/layout_hooks.tcl
-SYNTH_INPUTS     := $(RTL_FILES) $(FUNC_SDC) tools/synth.tcl
+# The constraints source the sign-off installation's mean-arrival procedures.
+SDC_PROCEDURES   := /opt/signoff/sdc.tcl
+COMMON_INPUTS    := flow/settings/common.tcl tools/layout_hooks.tcl $(SDC_PROCEDURES)
+SYNTH_INPUTS     := $(RTL_FILES) $(FUNC_SDC) $(SDC_PROCEDURES) tools/synth.tcl
 FLOORPLAN_INPUTS := flow/floorplan.tcl $(COMMON_INPUTS) flow/settings/floorplan.tcl $(FUNC_SDC)
 PDN_INPUTS       := flow/pdn.tcl flow/bumps.tcl $(COMMON_INPUTS) flow/settings/pdn.tcl
 SCAN_INPUTS      := flow/scan_swap.tcl $(COMMON_INPUTS) flow/settings/scan.tcl
@@ -27,7 +29,7 @@ PLACE_INPUTS     := flow/place.tcl flow/scan_stitch.tcl flow/channel_report.tcl 
 
 $(STAMPS)/%.sum: FORCE
 	@mkdir -p $(@D)
-	@{ echo "$($(call upper,$*)_INPUTS) LANES=$(LANES)"; sha256sum $($(call upper,$*)_INPUTS); } > $@.new
+	@{ echo "$($(call upper,$*)_INPUTS) LANES=$(LANES) $(STAMP_SETTINGS)"; sha256sum $($(call upper,$*)_INPUTS); } > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
 upper = $(shell echo $(1) | tr a-z A-Z)
@@ -163,22 +165,33 @@ $(VERIFY_DIR)/8_final.vt.txt: $(VERIFY_DIR)/8_final.v flow/count_vt.py
 	@tail -5 $@
 
 # SIGN-OFF
-# Builds the block to GDS from the checkout, runs the project's own checks on the final layout, then the whole
+# Builds the block to GDS from the checkout, runs the project's own checks on the final layout, builds the
+# hand-off views (sign-off compares the committed abstract and timing models with them), then the whole
 # sign-off with the pass as the power workload, and the power and drop checks again with the solve. Every step
 # runs, and the target fails if any failed.
 SIGNOFF_DIR  ?= build/signoff
 SIGNOFF_JOBS ?= 4
 # --record renews runs/signoff.csv from the whole run, which the record check compares later runs with.
 SIGNOFF_ARGS ?=
-SIGNOFF_OWN  := check-floorplan check-route clock-report vt-final scan-sim reset-x equiv
+SIGNOFF_OWN  := check-floorplan check-route clock-report vt-final scan-sim reset-x equiv handoff handoff-check
 .PHONY: signoff signoff-run signoff-solve vt-final
 
+# The whole run starts as soon as the layout and the views are built, and the own checks and the solve run go
+# on beside it; its log is $(SIGNOFF_DIR)/signoff-run.log.
 signoff:
-	@failed=; \
-	for target in $(SIGNOFF_OWN) signoff-run signoff-solve; do \
+	@echo "=== build and hand-off views"; \
+	$(MAKE) --no-print-directory handoff || { echo "make signoff: failed: build"; exit 1; }; \
+	mkdir -p $(SIGNOFF_DIR); \
+	echo "=== signoff-run (beside the rest, log $(SIGNOFF_DIR)/signoff-run.log)"; \
+	$(MAKE) --no-print-directory signoff-run > $(SIGNOFF_DIR)/signoff-run.log 2>&1 & run=$$!; \
+	failed=; \
+	for target in $(SIGNOFF_OWN) signoff-solve; do \
 	  echo "=== $$target"; \
 	  $(MAKE) --no-print-directory $$target LAST_STAGE=8_final ROUTE_CHECK_STAGE=8_final || failed="$$failed $$target"; \
 	done; \
+	wait $$run || failed="$$failed signoff-run"; \
+	echo "=== signoff-run"; \
+	grep -v '^ *note: survivor' $(SIGNOFF_DIR)/signoff-run.log | tail -60; \
 	if [ -n "$$failed" ]; then echo "make signoff: failed:$$failed"; exit 1; fi; \
 	echo "make signoff: every step passed"
 
