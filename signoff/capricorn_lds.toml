@@ -12,6 +12,16 @@ synth = "build/flow/1_synth.v"
 def = "build/flow/8_final.def"
 gds = "build/flow/8_final.gds"
 
+# HAND-OFF VIEWS
+# The committed abstract and timing models must equal the ones that make handoff builds from the final layout.
+[[rebuilt]]
+committed = "views/capricorn_lds.lef"
+built = "build/handoff/capricorn_lds.lef"
+
+[[rebuilt]]
+committed = "views/capricorn_lds_*.lib"
+built = "build/handoff/capricorn_lds_*.lib"
+
 # MODES
 [[mode]]
 name = "func"
