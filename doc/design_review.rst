@@ -114,10 +114,9 @@ First review
      - A bare ICGx1 driving a 25 fF SRAM clock pin gives 290 to 360 ps of slew
        at SS and doubles the hold padding.
      - A BUFx12f after each memory clock gate at the pin, at its registers'
-       leaf depth.
-     - clock report on the final layout: memory clock pin slew at most 27.2
-       ps at SS, 19.7 at TT and 15.9 at FF, each pin within 14.1 ps of its
-       registers' arrival (make clock-report)
+       leaf depth, or earlier where its inputs have the setup slack (see P3).
+     - clock report on the final layout: slew and arrival of every memory
+       clock pin against its registers' at SS, TT and FF (make clock-report)
 
 Second review
 -------------
@@ -175,3 +174,75 @@ Second review
      - Every link slot carries the frame index and the subframe; the driver
        applies a set when that frame is shown.
      - bench test=skip
+
+Review of the first full pass
+-----------------------------
+
+The first full pass, routed at full size and through the whole sign-off run,
+was reviewed in the same way. Its findings are fixed at their causes.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 8 40 30 16
+
+   * - id
+     - severity
+     - failing case
+     - fix
+     - covered by
+   * - P1
+     - serious
+     - A sof that cuts a pixel frame short was taken at once and waited inside
+       the block while the sequencer decided how to pass its frame. Its beat
+       came out after 33 cycles with the field built, and after the whole
+       solve and field build when it was not, against the 32 cycles that the
+       formatter's line timing assumes.
+     - With two lanes ready is high at most every other cycle, so it now rises
+       only for a beat already offered on the pins that is not a sof (a gate
+       from `pix_in_valid` and `pix_in_sof` into the ready register, inside
+       the 285 ps input budget). Every sof, the cutting one included, waits
+       outside with ready low until its frame is decided. The four-lane build
+       cannot do this and is not part of this design (specification,
+       "Parameter").
+     - bench: every beat held to 32 cycles, test=cut (frames cut at several
+       points, field built and not built); sign-off port budgets
+   * - P2
+     - serious
+     - The first full pass noted that synthesis output changed with the paths
+       of the sources and the working folder, so that the tagged repository
+       would not rebuild its signed-off GDS.
+     - Two clones at different depths gave byte-equal netlists and layouts
+       from synthesis to the final DEF, so the note was wrong: synthesis
+       already runs from the repository root on relative sources into a fixed
+       folder, and no path reaches the netlist. The GDS merge now writes no
+       header dates, the synthesis report drops its CPU time, and each
+       stage's stamp holds the tool versions and settings.
+     - run records "Rebuild from two checkouts" and "Closure" (release build
+       in a new folder against the closure build)
+   * - P3
+     - moderate
+     - The routed block had 16,139 hold buffers, 14% of its cells: 6,849
+       ended only on scan inputs and 6,239 only on SRAM pins. The chains were
+       stitched after global placement, before the tree, so neighbours in a
+       chain hung on different leaves, and each SRAM clock hung at its
+       registers' leaf depth, so its 50 ps of input hold was met by buffers
+       alone.
+     - The chains are stitched again on the built tree, with each leaf's and
+       clock gate's flops in sequence, and each SRAM clock is hung earlier by
+       its input hold shortfall where its inputs keep 30 ps of setup slack.
+       Both were judged at the clock-tree stage, alone and together.
+     - run record "Hold buffers at their causes"; scan shift through all 17
+       chains (make scan-sim); hold buffer count by class
+       (flow/count_hold_buffers.py)
+   * - P4
+     - minor
+     - The flow's routed setup slack at SS was +0.3 ps where sign-off read
+       +9.3 ps on the same layout, so the flow's figure could not guide the
+       last repairs.
+     - The router's extraction gave 9.8% more wire capacitance than
+       sign-off's extractor with the same rules. The finish stage now
+       extracts with sign-off's extractor and times each corner and mode in a
+       session of its own, with the SPEF read before the constraints (+8.6
+       ps against +9.34).
+     - run record "Flow timing against sign-off"; 8_final.timing.txt against
+       sign-off's slack in run record "Closure"

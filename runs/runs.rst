@@ -1,28 +1,38 @@
 Runs
 ====
 
-===  ==============================  =============  =========  ========  =========  ========  =========  ==========
-run  what                            stage reached  WNS (ps)   TNS (ns)  hold (ps)  overflow  DRC        area (um2)
-===  ==============================  =============  =========  ========  =========  ========  =========  ==========
-001  trial synthesis, 4/3/2 lanes    synthesis      -241 est   -239 est  -          -         -          37,821 (4)
-002  first placement, 2 lanes        placement      -96.3      -7.08     -          0         -          35,405 std
-003  RTL long paths cut, repair at   GDS            +8.5       0.0       +6.8       0         0 router   40,743
+===  ==============================  =============  ==========  ========  ==========  ========  =========  ==========
+run  what                            stage reached  WNS (ps)    TNS (ns)  hold (ps)   overflow  DRC        area (um2)
+===  ==============================  =============  ==========  ========  ==========  ========  =========  ==========
+001  trial synthesis, 4/3/2 lanes    synthesis      -241 est    -239 est  -           -         -          37,821 (4)
+002  first placement, 2 lanes        placement      -96.3       -7.08     -           0         -          35,405 std
+003  RTL long paths cut, repair at   GDS            +8.5        0.0       +6.8        0         0 router   40,743
      placement, clock tree, routing
-004  frozen RTL, whole sign-off      GDS, sign-off  +9.3 (SO)  0.0       +7.4 (SO)  0         0 router,  40,688
-                                                    +0.3 flow                                 262 deck
-                                                                                              -> 0
-005  clean build, make signoff,      GDS, sign-off  +9.3 (SO)  0.0       +7.4 (SO)  0         0 router,  40,688
-     record                                         +0.3 flow                                 0 deck
-===  ==============================  =============  =========  ========  =========  ========  =========  ==========
+004  frozen RTL, whole sign-off      GDS, sign-off  +9.3 (SO)   0.0       +7.4 (SO)   0         0 router,  40,688
+                                                    +0.3 flow                                   262 deck
+                                                                                                -> 0
+005  clean build, make signoff,      GDS, sign-off  +9.3 (SO)   0.0       +7.4 (SO)   0         0 router,  40,688
+     record                                         +0.3 flow                                   0 deck
+006  pixel port takes no sof         GDS, sign-off  +15.8 (SO)  0.0       +5.9 (SO)   0         0 router,  -
+     before its decision                            +16.2 flow                                  0 deck
+007  two checkouts, same netlist     GDS            +0.3        0.0       +7.1        0         0 router   40,688
+008  final timing on sign-off's      GDS            +8.6 final  0.0       +6.4 final  0         0 router   40,688
+     extraction (run 005 layout)                    +9.3 (SO)             +7.4 (SO)
+009  chains on the tree, earlier     GDS            +6.9        0.0       +9.4        0         0 router   -
+     SRAM clocks                                    +3.5 final            +8.9 final
+===  ==============================  =============  ==========  ========  ==========  ========  =========  ==========
 
 WNS and hold are the flow's own, extracted after detailed routing, except
-where marked SO (sign-off's slack check: setup at SS, hold at FF). Area is
+where marked SO (sign-off's slack check: setup at SS, hold at FF) or final
+(the flow's final timing on sign-off's extractor, from run 008 on). Area is
 the standard cells' placed area from the flow's report. The deck markers of
 run 004 were on the SRAM abstracts written into the GDS; with the SRAMs as
 empty cells the deck passed. Each run has its record in this folder: "Trial
 synthesis and the lane count", "First placement at two lanes", "Clock tree,
-routing and GDS", "Whole sign-off run and RTL freeze" and "Clean build, make
-signoff and the record".
+routing and GDS", "Whole sign-off run and RTL freeze", "Clean build, make
+signoff and the record", "Pixel port and the latency bound", "Rebuild from two
+checkouts", "Flow timing against sign-off", "Hold buffers at their causes" and
+"Closure".
 
 signoff.csv holds the main figures of the whole sign-off run, for the record
 check to compare later runs with. It is generated: `make signoff
