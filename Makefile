@@ -16,7 +16,8 @@ include tools/make.mk
 flow: place check-floorplan
 
 # CONTENT STAMPS
-# A stage reruns when the content of its committed inputs changes, not their dates.
+# A stage reruns when the content of its committed inputs changes, not their dates. Each make writes its own
+# temporary file, since make signoff runs two makes over the same stamps at once.
 # The constraints source the sign-off installation's mean-arrival procedures.
 SDC_PROCEDURES   := /opt/signoff/sdc.tcl
 COMMON_INPUTS    := flow/settings/common.tcl tools/layout_hooks.tcl $(SDC_PROCEDURES)
@@ -29,8 +30,8 @@ PLACE_INPUTS     := flow/place.tcl flow/scan_stitch.tcl flow/channel_report.tcl 
 
 $(STAMPS)/%.sum: FORCE
 	@mkdir -p $(@D)
-	@{ echo "$($(call upper,$*)_INPUTS) LANES=$(LANES) $(STAMP_SETTINGS)"; sha256sum $($(call upper,$*)_INPUTS); } > $@.new
-	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+	@{ echo "$($(call upper,$*)_INPUTS) LANES=$(LANES) $(STAMP_SETTINGS)"; sha256sum $($(call upper,$*)_INPUTS); } > $@.$$$$; \
+	if cmp -s $@.$$$$ $@; then rm -f $@.$$$$; else mv -f $@.$$$$ $@; fi
 
 upper = $(shell echo $(1) | tr a-z A-Z)
 

@@ -18,8 +18,8 @@ VIEWS_DIR       ?= views
 
 $(HANDOFF_WORK)/inputs.sum: FORCE
 	@mkdir -p $(@D)
-	@sha256sum $(HANDOFF_INPUTS) > $@.new
-	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+	@sha256sum $(HANDOFF_INPUTS) > $@.$$$$; \
+	if cmp -s $@.$$$$ $@; then rm -f $@.$$$$; else mv -f $@.$$$$ $@; fi
 
 # HAND-OFF VIEWS
 # Every view must exist and be non-empty, and each Liberty file must hold the block's cell with exactly the
