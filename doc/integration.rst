@@ -74,12 +74,12 @@ was not analysed.
    :width: 90%
 
    Drop of each rail in the pixel pass, from the whole sign-off run of run
-   record 005 (estimate). Red marks the limit.
+   record "Closure" (estimate). Red marks the limit.
 
 .. figure:: ir_map_solve.png
    :width: 90%
 
-   Drop of each rail in the solve, from the solve run of run record 005
+   Drop of each rail in the solve, from the solve run of run record "Closure"
    (estimate).
 
 Clocks

@@ -24,7 +24,7 @@ trial synthesis gave 128,371 cells at four lanes, 120,444 at three and 111,889
 at two, and two lanes come nearest the planned 84,000 cells (run record "Trial
 synthesis and the lane count"). The planned size of the block is corrected to
 111,889 cells. The RTL with the pixel-port change of the first full pass's
-review synthesizes to 113,082 standard cells and 24 macros.
+review synthesizes to 113,058 standard cells and 24 macros.
 
 With two lanes a beat of four pixels takes two cycles, 2.8 Gpixel/s. A 120 Hz
 input over both subframes needs 2 x 3840 x 2160 x 120 = 1.99 Gpixel/s, 1.43

@@ -49,8 +49,8 @@ flag is now qualified with the ready of the cycle before (commit 7f19a06).
 The bench then passed all eleven runs, `pixel_latency` stayed at 25 cycles,
 and the throughput at 2,000 pixels per 1,000 cycles.
 
-Synthesis of the first version gave 112,883 standard cells and of the final
-one 113,082, against 112,718 before. The first layout of the first version
+Synthesis of the first version gave 112,859 standard cells and of the final
+one 113,058 (24 macros besides), against 112,718 before. The first layout of the first version
 routed with the flow's setup slack at SS at +16.2 ps and hold at FF at +7.6 ps
 (router's extraction), and an exploratory whole sign-off run on it (below)
 read +15.81 ps and +5.85 ps. The sign-off figures of the final layout are in
