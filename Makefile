@@ -138,7 +138,7 @@ include flow/check_route.mk
 include flow/handoff.mk
 
 # TESTBENCH
-# The bench's ten runs, as sign-off runs them, and the long run on one 3840 x 2160 frame, which is not one of
+# The bench's eleven runs, as sign-off runs them, and the long run on one 3840 x 2160 frame, which is not one of
 # them.
 BENCH_DIR ?= build/bench
 BENCH_FULL4K_FILES = $(RTL_FILES) $(SRAM_MODELS) $(VERIFY_DIR)/cells/asap7sc7p5t_SEQ_RVT_TT_220101_L.v \
