@@ -1,26 +1,30 @@
 Runs
 ====
 
-===  ==============================  =============  ==========  ========  ==========  ========  =========  ==========
-run  what                            stage reached  WNS (ps)    TNS (ns)  hold (ps)   overflow  DRC        area (um2)
-===  ==============================  =============  ==========  ========  ==========  ========  =========  ==========
-001  trial synthesis, 4/3/2 lanes    synthesis      -241 est    -239 est  -           -         -          37,821 (4)
-002  first placement, 2 lanes        placement      -96.3       -7.08     -           0         -          35,405 std
-003  RTL long paths cut, repair at   GDS            +8.5        0.0       +6.8        0         0 router   40,743
+===  ==============================  =============  ===========  ========  ============  ========  =========  ==========
+run  what                            stage reached  WNS (ps)     TNS (ns)  hold (ps)     overflow  DRC        area (um2)
+===  ==============================  =============  ===========  ========  ============  ========  =========  ==========
+001  trial synthesis, 4/3/2 lanes    synthesis      -241 est     -239 est  -             -         -          37,821 (4)
+002  first placement, 2 lanes        placement      -96.3        -7.08     -             0         -          35,405 std
+003  RTL long paths cut, repair at   GDS            +8.5         0.0       +6.8          0         0 router   40,743
      placement, clock tree, routing
-004  frozen RTL, whole sign-off      GDS, sign-off  +9.3 (SO)   0.0       +7.4 (SO)   0         0 router,  40,688
-                                                    +0.3 flow                                   262 deck
-                                                                                                -> 0
-005  clean build, make signoff,      GDS, sign-off  +9.3 (SO)   0.0       +7.4 (SO)   0         0 router,  40,688
-     record                                         +0.3 flow                                   0 deck
-006  pixel port takes no sof         GDS, sign-off  +15.8 (SO)  0.0       +5.9 (SO)   0         0 router,  -
-     before its decision                            +16.2 flow                                  0 deck
-007  two checkouts, same netlist     GDS            +0.3        0.0       +7.1        0         0 router   40,688
-008  final timing on sign-off's      GDS            +8.6 final  0.0       +6.4 final  0         0 router   40,688
-     extraction (run 005 layout)                    +9.3 (SO)             +7.4 (SO)
-009  chains on the tree, earlier     GDS            +6.9        0.0       +9.4        0         0 router   -
-     SRAM clocks                                    +3.5 final            +8.9 final
-===  ==============================  =============  ==========  ========  ==========  ========  =========  ==========
+004  frozen RTL, whole sign-off      GDS, sign-off  +9.3 (SO)    0.0       +7.4 (SO)     0         0 router,  40,688
+                                                    +0.3 flow                                      262 deck
+                                                                                                   -> 0
+005  clean build, make signoff,      GDS, sign-off  +9.3 (SO)    0.0       +7.4 (SO)     0         0 router,  40,688
+     record                                         +0.3 flow                                      0 deck
+006  pixel port takes no sof         GDS, sign-off  +15.8 (SO)   0.0       +5.9 (SO)     0         0 router,  -
+     before its decision                            +16.2 flow                                     0 deck
+007  two checkouts, same netlist     GDS            +0.3         0.0       +7.1          0         0 router   40,688
+008  final timing on sign-off's      GDS            +8.6 final   0.0       +6.4 final    0         0 router   40,688
+     extraction (run 005 layout)                    +9.3 (SO)              +7.4 (SO)
+009  chains on the tree, earlier     GDS            +6.9         0.0       +9.4          0         0 router   -
+     SRAM clocks                                    +3.5 final             +8.9 final
+010  closure: make signoff in a new  GDS, sign-off  +4.2 (SO)    0.0       +8.9 (SO)     0         0 router,  40,021
+     checkout, --record, PASS                       +3.5 final             +8.9 final              0 deck
+011  release 1.0: third checkout,    GDS, sign-off  +4.2 (SO)    0.0       +8.9 (SO)     0         0 router,  40,021
+     make signoff --release                                                                        0 deck
+===  ==============================  =============  ===========  ========  ============  ========  =========  ==========
 
 WNS and hold are the flow's own, extracted after detailed routing, except
 where marked SO (sign-off's slack check: setup at SS, hold at FF) or final
