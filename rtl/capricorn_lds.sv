@@ -63,7 +63,8 @@ module capricorn_lds
   localparam int LANES = GRADE_LANES;
 
   // SCAN
-  // The chains are stitched in the flow, which replaces these ties.
+  // The chains are stitched in the flow, which replaces these ties. Chains 0 to 7 begin with the pass's
+  // own chains, so scan_in[7:0] reach its scan inputs here already; its scan outputs are joined in the flow.
   logic                        scan_in_unused;
   logic [PASS_SCAN_CHAINS-1:0] pass_scan_out_unused;
 
@@ -391,7 +392,7 @@ module capricorn_lds
     .rst               (core_rst),
     .rst_early         (core_rst_early),
     .scan_en           (scan_en),
-    .scan_in           ('0),
+    .scan_in           (scan_in[PASS_SCAN_CHAINS-1:0]),
     .scan_out          (pass_scan_out_unused),
     .pix_in_valid      (pix_in_valid),
     .pix_in_ready      (pix_in_ready),
@@ -808,28 +809,43 @@ module capricorn_lds
     .rdata   (field_rdata[767:704])
   );
 
+  // CHECKS START
+  // From a random start the reset synchronizer may hold anything for its first edges, so the assertions
+  // judge only after four edges of core_clk with core_rst on. Only the assertions read this counter, so synthesis
+  // drops it; its start value holds in simulation.
+  logic [2:0] checks_reset_edges = '0;
+  logic       checks_on;
+
+  always_ff @(posedge core_clk) begin
+    if (core_rst && !checks_on) begin
+      checks_reset_edges <= checks_reset_edges + 3'd1;
+    end
+  end
+
+  assign checks_on = checks_reset_edges == 3'd4;
+
   // OWNERSHIP CHECKS
   // At most one unit drives a memory in a cycle, and no buffer is written
   // while another phase still reads it.
   for (genvar s = 0; s < 2; s++) begin : gen_kernel_check
     for (genvar c = 0; c < 2; c++) begin : gen_copy
-      kernel_single: assert property (@(posedge core_clk) disable iff (core_rst !== 1'b0) !(compute_kernel_req[s][c] && kernel_load_hit[s][c]));
+      kernel_single: assert property (@(posedge core_clk) disable iff (!checks_on || core_rst !== 1'b0) !(compute_kernel_req[s][c] && kernel_load_hit[s][c]));
     end
   end
 
   for (genvar b = 0; b < 2; b++) begin : gen_slot_check
     for (genvar s = 0; s < 2; s++) begin : gen_subframe
-      stats_single: assert property (@(posedge core_clk) disable iff (core_rst !== 1'b0) !(stats_compute_hit[b][s] && stats_tap_hit[b][s]));
-      power_write_unread: assert property (@(posedge core_clk) disable iff (core_rst !== 1'b0) !(power_compute_hit[b][s] && compute_power_we[s] && link_power_req && link_power_slot == 1'(b)));
+      stats_single: assert property (@(posedge core_clk) disable iff (!checks_on || core_rst !== 1'b0) !(stats_compute_hit[b][s] && stats_tap_hit[b][s]));
+      power_write_unread: assert property (@(posedge core_clk) disable iff (!checks_on || core_rst !== 1'b0) !(power_compute_hit[b][s] && compute_power_we[s] && link_power_req && link_power_slot == 1'(b)));
     end
   end
 
   for (genvar i = 0; i < 12; i++) begin : gen_field_check
-    field_single: assert property (@(posedge core_clk) disable iff (core_rst !== 1'b0) !(compute_field_req[i] && pass_field_req[i]));
+    field_single: assert property (@(posedge core_clk) disable iff (!checks_on || core_rst !== 1'b0) !(compute_field_req[i] && pass_field_req[i]));
   end
 
-  stats_not_solved: assert property (@(posedge core_clk) disable iff (core_rst !== 1'b0) !(tap_stats_req && solve_busy && tap_stats_slot == compute_slot));
-  compute_one_phase: assert property (@(posedge core_clk) disable iff (core_rst !== 1'b0) !(solve_busy && build_busy));
-  kernel_quiet_in_load: assert property (@(posedge core_clk) disable iff (core_rst !== 1'b0) !(kload_granted && (solve_busy || build_busy)));
+  stats_not_solved: assert property (@(posedge core_clk) disable iff (!checks_on || core_rst !== 1'b0) !(tap_stats_req && solve_busy && tap_stats_slot == compute_slot));
+  compute_one_phase: assert property (@(posedge core_clk) disable iff (!checks_on || core_rst !== 1'b0) !(solve_busy && build_busy));
+  kernel_quiet_in_load: assert property (@(posedge core_clk) disable iff (!checks_on || core_rst !== 1'b0) !(kload_granted && (solve_busy || build_busy)));
 
 endmodule

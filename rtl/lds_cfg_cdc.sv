@@ -218,8 +218,23 @@ module lds_cfg_cdc
 
   assign status_state = {status_copy_state[8:1], status_copy_state[0] | core_in_reset};
 
+  // CHECKS START
+  // From a random start the reset synchronizer may hold anything for its first edges, so the assertions
+  // judge only after four edges of fabric_clk with fabric_rst on. Only the assertions read this counter, so synthesis
+  // drops it; its start value holds in simulation.
+  logic [2:0] checks_reset_edges = '0;
+  logic       checks_on;
+
+  always_ff @(posedge fabric_clk) begin
+    if (fabric_rst && !checks_on) begin
+      checks_reset_edges <= checks_reset_edges + 3'd1;
+    end
+  end
+
+  assign checks_on = checks_reset_edges == 3'd4;
+
   // ASSERTIONS
-  assert property (@(posedge fabric_clk) disable iff (fabric_rst !== 1'b0) cfg_commit |-> !cfg_busy)
+  assert property (@(posedge fabric_clk) disable iff (!checks_on || fabric_rst !== 1'b0) cfg_commit |-> !cfg_busy)
     else $error("lds_cfg_cdc: commit while the committed set is being sent");
 
 endmodule

@@ -237,10 +237,25 @@ module lds_compute
     .sum       (mac_sum[1])
   );
 
+  // CHECKS START
+  // From a random start the reset synchronizer may hold anything for its first edges, so the assertions
+  // judge only after four edges of clk with rst on. Only the assertions read this counter, so synthesis
+  // drops it; its start value holds in simulation.
+  logic [2:0] checks_reset_edges = '0;
+  logic       checks_on;
+
+  always_ff @(posedge clk) begin
+    if (rst && !checks_on) begin
+      checks_reset_edges <= checks_reset_edges + 3'd1;
+    end
+  end
+
+  assign checks_on = checks_reset_edges == 3'd4;
+
   // ASSERTIONS
-  assert property (@(posedge clk) disable iff (rst !== 1'b0) !(solve_busy && build_busy))
+  assert property (@(posedge clk) disable iff (!checks_on || rst !== 1'b0) !(solve_busy && build_busy))
     else $error("lds_compute: solve and field build at once");
-  assert property (@(posedge clk) disable iff (rst !== 1'b0) !((solve_start || solve_busy) && build_start))
+  assert property (@(posedge clk) disable iff (!checks_on || rst !== 1'b0) !((solve_start || solve_busy) && build_start))
     else $error("lds_compute: field build started during a solve");
 
 endmodule

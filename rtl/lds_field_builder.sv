@@ -465,8 +465,23 @@ module lds_field_builder
     end
   end
 
+  // CHECKS START
+  // From a random start the reset synchronizer may hold anything for its first edges, so the assertions
+  // judge only after four edges of clk with rst on. Only the assertions read this counter, so synthesis
+  // drops it; its start value holds in simulation.
+  logic [2:0] checks_reset_edges = '0;
+  logic       checks_on;
+
+  always_ff @(posedge clk) begin
+    if (rst && !checks_on) begin
+      checks_reset_edges <= checks_reset_edges + 3'd1;
+    end
+  end
+
+  assign checks_on = checks_reset_edges == 3'd4;
+
   // ASSERTIONS
-  assert property (@(posedge clk) disable iff (rst) start |-> !busy)
+  assert property (@(posedge clk) disable iff (!checks_on || rst) start |-> !busy)
     else $error("lds_field_builder: start while busy");
 
 endmodule

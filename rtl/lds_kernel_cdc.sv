@@ -207,8 +207,23 @@ module lds_kernel_cdc (
     .q   (kernel_granted)
   );
 
+  // CHECKS START
+  // From a random start the reset synchronizer may hold anything for its first edges, so the assertions
+  // judge only after four edges of fabric_clk with fabric_rst on. Only the assertions read this counter, so synthesis
+  // drops it; its start value holds in simulation.
+  logic [2:0] checks_reset_edges = '0;
+  logic       checks_on;
+
+  always_ff @(posedge fabric_clk) begin
+    if (fabric_rst && !checks_on) begin
+      checks_reset_edges <= checks_reset_edges + 3'd1;
+    end
+  end
+
+  assign checks_on = checks_reset_edges == 3'd4;
+
   // ASSERTIONS
-  assert property (@(posedge fabric_clk) disable iff (fabric_rst !== 1'b0) kernel_write |-> !(kernel_request || kernel_pending))
+  assert property (@(posedge fabric_clk) disable iff (!checks_on || fabric_rst !== 1'b0) kernel_write |-> !(kernel_request || kernel_pending))
     else $error("lds_kernel_cdc: kernel write while the previous one is in flight");
 
 endmodule

@@ -165,8 +165,23 @@ module lds_laser_link (
     end
   end
 
+  // CHECKS START
+  // From a random start the reset synchronizer may hold anything for its first edges, so the assertions
+  // judge only after four edges of clk with rst on. Only the assertions read this counter, so synthesis
+  // drops it; its start value holds in simulation.
+  logic [2:0] checks_reset_edges = '0;
+  logic       checks_on;
+
+  always_ff @(posedge clk) begin
+    if (rst && !checks_on) begin
+      checks_reset_edges <= checks_reset_edges + 3'd1;
+    end
+  end
+
+  assign checks_on = checks_reset_edges == 3'd4;
+
   // CHECKS
-  queue_no_overflow: assert property (@(posedge clk) disable iff (rst !== 1'b0) !(queue_push && !queue_pop && queue_count == 3'(QUEUE_DEPTH)));
-  start_when_idle: assert property (@(posedge clk) disable iff (rst !== 1'b0) link_start |-> !running);
+  queue_no_overflow: assert property (@(posedge clk) disable iff (!checks_on || rst !== 1'b0) !(queue_push && !queue_pop && queue_count == 3'(QUEUE_DEPTH)));
+  start_when_idle: assert property (@(posedge clk) disable iff (!checks_on || rst !== 1'b0) link_start |-> !running);
 
 endmodule

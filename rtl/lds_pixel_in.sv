@@ -418,6 +418,21 @@ module lds_pixel_in
     end
   end
 
+  // CHECKS START
+  // From a random start the reset synchronizer may hold anything for its first edges, so the assertions
+  // judge only after four edges of clk with rst on. Only the assertions read this counter, so synthesis
+  // drops it; its start value holds in simulation.
+  logic [2:0] checks_reset_edges = '0;
+  logic       checks_on;
+
+  always_ff @(posedge clk) begin
+    if (rst && !checks_on) begin
+      checks_reset_edges <= checks_reset_edges + 3'd1;
+    end
+  end
+
+  assign checks_on = checks_reset_edges == 3'd4;
+
   // READY
   if (LANES == 4) begin : gen_ready_gated
     logic       ready_space;
@@ -454,7 +469,7 @@ module lds_pixel_in
       open_frame <= wait_frame;
     end
 
-    assert property (@(posedge clk) disable iff (rst) sof_take |-> port_first && state == ACTIVE && !started)
+    assert property (@(posedge clk) disable iff (!checks_on || rst) sof_take |-> port_first && state == ACTIVE && !started)
       else $error("lds_pixel_in: sof taken before its frame was decided");
   end else begin : gen_ready_held
     always_ff @(posedge clk) begin
@@ -659,15 +674,15 @@ module lds_pixel_in
   end
 
   // ASSERTIONS
-  assert property (@(posedge clk) disable iff (rst) (state == REQUEST && pass_sof_grant) |-> pass_frame == pass_sof_frame)
+  assert property (@(posedge clk) disable iff (!checks_on || rst) (state == REQUEST && pass_sof_grant) |-> pass_frame == pass_sof_frame)
     else $error("lds_pixel_in: grant for another frame index");
-  assert property (@(posedge clk) disable iff (rst) pass_sof_grant |-> state == REQUEST)
+  assert property (@(posedge clk) disable iff (!checks_on || rst) pass_sof_grant |-> state == REQUEST)
     else $error("lds_pixel_in: grant without a request");
-  assert property (@(posedge clk) disable iff (rst) arrived |-> skid_count != 2'd2 || head_take)
+  assert property (@(posedge clk) disable iff (!checks_on || rst) arrived |-> skid_count != 2'd2 || head_take)
     else $error("lds_pixel_in: skid buffer overflow");
-  assert property (@(posedge clk) disable iff (rst) (port_mode == PORT_FRAME && arrived && !port_loading) |-> port_left != '0)
+  assert property (@(posedge clk) disable iff (!checks_on || rst) (port_mode == PORT_FRAME && arrived && !port_loading) |-> port_left != '0)
     else $error("lds_pixel_in: beat taken past the frame count");
-  assert property (@(posedge clk) disable iff (rst) (port_mode == PORT_WAIT || port_mode == PORT_HOLD) |-> !ready_next)
+  assert property (@(posedge clk) disable iff (!checks_on || rst) (port_mode == PORT_WAIT || port_mode == PORT_HOLD) |-> !ready_next)
     else $error("lds_pixel_in: ready raised for a sof without its grant");
 
 endmodule

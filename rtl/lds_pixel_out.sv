@@ -119,12 +119,27 @@ module lds_pixel_out #(
     end
   end
 
+  // CHECKS START
+  // From a random start the reset synchronizer may hold anything for its first edges, so the assertions
+  // judge only after four edges of clk with rst on. Only the assertions read this counter, so synthesis
+  // drops it; its start value holds in simulation.
+  logic [2:0] checks_reset_edges = '0;
+  logic       checks_on;
+
+  always_ff @(posedge clk) begin
+    if (rst && !checks_on) begin
+      checks_reset_edges <= checks_reset_edges + 3'd1;
+    end
+  end
+
+  assign checks_on = checks_reset_edges == 3'd4;
+
   // ASSERTIONS
-  assert property (@(posedge clk) disable iff (rst) beat_push |-> buffer_count != 2'(DEPTH) || buffer_pop)
+  assert property (@(posedge clk) disable iff (!checks_on || rst) beat_push |-> buffer_count != 2'(DEPTH) || buffer_pop)
     else $error("lds_pixel_out: output buffer overflow");
-  assert property (@(posedge clk) disable iff (rst) advance |-> lane_valid[LANES-1:1] == '0 || lane_valid[0])
+  assert property (@(posedge clk) disable iff (!checks_on || rst) advance |-> lane_valid[LANES-1:1] == '0 || lane_valid[0])
     else $error("lds_pixel_out: lane pixel without its beat");
-  assert property (@(posedge clk) disable iff (rst) (advance && lane_valid[0]) |-> LANES < 4 || !beat_phase)
+  assert property (@(posedge clk) disable iff (!checks_on || rst) (advance && lane_valid[0]) |-> LANES < 4 || !beat_phase)
     else $error("lds_pixel_out: second beat half with four lanes");
 
 endmodule

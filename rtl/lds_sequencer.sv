@@ -396,14 +396,29 @@ module lds_sequencer
   assign events2 = {format_count, dropped_count};
   assign state = {field_valid, field_index, last_solved_index, last_complete_index, kload_granted, rst};
 
+  // CHECKS START
+  // From a random start the reset synchronizer may hold anything for its first edges, so the assertions
+  // judge only after four edges of clk with rst on. Only the assertions read this counter, so synthesis
+  // drops it; its start value holds in simulation.
+  logic [2:0] checks_reset_edges = '0;
+  logic       checks_on;
+
+  always_ff @(posedge clk) begin
+    if (rst && !checks_on) begin
+      checks_reset_edges <= checks_reset_edges + 3'd1;
+    end
+  end
+
+  assign checks_on = checks_reset_edges == 3'd4;
+
   // CHECKS
-  tap_grant_free: assert property (@(posedge clk) disable iff (rst !== 1'b0) tap_take |-> !slot_busy[next_slot]);
-  compute_exclusive: assert property (@(posedge clk) disable iff (rst !== 1'b0) !(solve_running && build_running));
-  no_solve_in_load: assert property (@(posedge clk) disable iff (rst !== 1'b0) start_solve |-> !kload_granted);
-  solve_done_expected: assert property (@(posedge clk) disable iff (rst !== 1'b0) solve_done |-> solve_running);
-  build_done_expected: assert property (@(posedge clk) disable iff (rst !== 1'b0) build_done |-> build_running);
-  link_done_expected: assert property (@(posedge clk) disable iff (rst !== 1'b0) link_done |-> link_running);
-  pass_done_expected: assert property (@(posedge clk) disable iff (rst !== 1'b0) pass_done |-> pass_active);
-  tap_done_owned: assert property (@(posedge clk) disable iff (rst !== 1'b0) tap_frame_done |-> slot_busy[tap_done_slot] && !slot_complete[tap_done_slot]);
+  tap_grant_free: assert property (@(posedge clk) disable iff (!checks_on || rst !== 1'b0) tap_take |-> !slot_busy[next_slot]);
+  compute_exclusive: assert property (@(posedge clk) disable iff (!checks_on || rst !== 1'b0) !(solve_running && build_running));
+  no_solve_in_load: assert property (@(posedge clk) disable iff (!checks_on || rst !== 1'b0) start_solve |-> !kload_granted);
+  solve_done_expected: assert property (@(posedge clk) disable iff (!checks_on || rst !== 1'b0) solve_done |-> solve_running);
+  build_done_expected: assert property (@(posedge clk) disable iff (!checks_on || rst !== 1'b0) build_done |-> build_running);
+  link_done_expected: assert property (@(posedge clk) disable iff (!checks_on || rst !== 1'b0) link_done |-> link_running);
+  pass_done_expected: assert property (@(posedge clk) disable iff (!checks_on || rst !== 1'b0) pass_done |-> pass_active);
+  tap_done_owned: assert property (@(posedge clk) disable iff (!checks_on || rst !== 1'b0) tap_frame_done |-> slot_busy[tap_done_slot] && !slot_complete[tap_done_slot]);
 
 endmodule

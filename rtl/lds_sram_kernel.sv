@@ -80,9 +80,24 @@ module lds_sram_kernel (
     rdata <= macro_rdata;
   end
 
+  // CHECKS START
+  // From a random start the reset synchronizer may hold anything for its first edges, so the assertions
+  // judge only after four edges of clk with rst on. Only the assertions read this counter, so synthesis
+  // drops it; its start value holds in simulation.
+  logic [2:0] checks_reset_edges = '0;
+  logic       checks_on;
+
+  always_ff @(posedge clk) begin
+    if (rst && !checks_on) begin
+      checks_reset_edges <= checks_reset_edges + 3'd1;
+    end
+  end
+
+  assign checks_on = checks_reset_edges == 3'd4;
+
   // ASSERTIONS
   // The kit's models corrupt the whole array on an unknown control pin.
-  assert property (@(posedge clk) disable iff (rst !== 1'b0) !$isunknown(req) && (!req || !$isunknown({we, addr})))
+  assert property (@(posedge clk) disable iff (!checks_on || rst !== 1'b0) !$isunknown(req) && (!req || !$isunknown({we, addr})))
     else $error("lds_sram_kernel: unknown request, write enable or address");
 
 endmodule

@@ -674,9 +674,24 @@ module lds_stats
 
   assign tap_done_slot = done_slot;
 
+  // CHECKS START
+  // From a random start the reset synchronizer may hold anything for its first edges, so the assertions
+  // judge only after four edges of clk with rst on. Only the assertions read this counter, so synthesis
+  // drops it; its start value holds in simulation.
+  logic [2:0] checks_reset_edges = '0;
+  logic       checks_on;
+
+  always_ff @(posedge clk) begin
+    if (rst && !checks_on) begin
+      checks_reset_edges <= checks_reset_edges + 3'd1;
+    end
+  end
+
+  assign checks_on = checks_reset_edges == 3'd4;
+
   // CHECKS
-  queue_no_overflow: assert property (@(posedge clk) disable iff (rst !== 1'b0) !(queue_push && !queue_pop && queue_count == 4'(FIFO_DEPTH)));
-  idle_head_is_sof: assert property (@(posedge clk) disable iff (rst !== 1'b0) !((collect_state == COLLECT_IDLE) && head_valid && !head.sof));
-  shadow_not_overrun: assert property (@(posedge clk) disable iff (rst !== 1'b0) !(shadow_load && read_remaining > 6'd1));
+  queue_no_overflow: assert property (@(posedge clk) disable iff (!checks_on || rst !== 1'b0) !(queue_push && !queue_pop && queue_count == 4'(FIFO_DEPTH)));
+  idle_head_is_sof: assert property (@(posedge clk) disable iff (!checks_on || rst !== 1'b0) !((collect_state == COLLECT_IDLE) && head_valid && !head.sof));
+  shadow_not_overrun: assert property (@(posedge clk) disable iff (!checks_on || rst !== 1'b0) !(shadow_load && read_remaining > 6'd1));
 
 endmodule
