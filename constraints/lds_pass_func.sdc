@@ -25,16 +25,18 @@ set core_edge [at_mean_arrival core_clk]
 
 # PIXEL INPUT, WEST
 # Inputs: the chip pins' 285 ps, 12 ps in the top's port buffer and 2 ps of wire across the gap.
-# pix_in_ready: 285 ps at the chip pin, 2 ps of wire and 19 ps in the top's output buffer.
+# pix_in_ready: 285 ps at the chip pin, 2 ps of wire and 19 ps in the top's output buffer, with nothing kept
+# back: its one tight path is the port-to-port path below, which is one path across the boundary and keeps its
+# 3 ps back once, in the input budget. Its path from the registered space term has over 250 ps to spare.
 set pixel_inputs [get_ports {pix_in_valid pix_in_data* pix_in_sof pix_in_eol pix_in_sub pix_in_frame*}]
 set_input_delay {*}$core_edge -max 302 $pixel_inputs
 set_input_delay {*}$core_edge -min 0 $pixel_inputs
-set_output_delay {*}$core_edge -max 309 [get_ports pix_in_ready]
+set_output_delay {*}$core_edge -max 306 [get_ports pix_in_ready]
 set_output_delay {*}$core_edge -min 0 [get_ports pix_in_ready]
 
 # pix_in_ready is the AND of a registered space term and a sof term decided in the same cycle from
 # pix_in_valid, pix_in_sof and pix_in_frame, through a 4:1 select and two gates. This one port-to-port path has
-# 714 - 285 - 285 - 21 = 123 ps flat, of which the budgets above leave the pass 714 - 302 - 309 - 21 = 82 ps
+# 714 - 285 - 285 - 21 = 123 ps flat, of which the budgets above leave the pass 714 - 302 - 306 - 21 = 85 ps
 # with its own port buffers. The flow's timer also charges it the OCV on the reference register's clock, late at
 # launch and early at capture (about 35 ps at SS), which sign-off's timer does not.
 

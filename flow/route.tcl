@@ -74,14 +74,32 @@ estimate_parasitics -global_routing
 puts "ROUTE [timing_line {global route, repaired}]"
 
 # Detailed routing starts only from a clean global route with timing nearly met.
-# Paths held back from repair are left out of the gate too.
+# Paths held back from repair are left out of the gate too, for setup and for hold: this timer derates the
+# clock path of the register that their port budgets count from, late on one side and early on the other.
 set setup_gate -14.0            ;# 2% of the core period
 set hold_gate  0.0
 hold_back_paths route
+set gate_hold_paths [expr {"route" in $held_stages ? $held_paths : {}}]
+foreach mode {shift func} {
+    set_mode $mode
+    foreach path $gate_hold_paths {
+        lassign $path from to
+        set_false_path -hold -from [get_ports $from] -to [get_ports $to]
+    }
+}
 set gate_slack [sta::worst_slack -max]
+set gate_hold  [sta::worst_slack -min]
+foreach mode {shift func} {
+    set_mode $mode
+    foreach path $gate_hold_paths {
+        lassign $path from to
+        unset_path_exceptions -hold -from [get_ports $from] -to [get_ports $to]
+    }
+}
 restore_paths route
-if {$gate_slack < $setup_gate || [sta::worst_slack -min] < $hold_gate} {
-    puts "ROUTE timing too far from met after global route; detailed routing not started"
+if {$gate_slack < $setup_gate || $gate_hold < $hold_gate} {
+    puts [format "ROUTE timing too far from met after global route (setup %.1f ps, hold %.1f ps without the held paths); detailed routing not started" \
+        $gate_slack $gate_hold]
     save_stage 7_groute_timing
     exit 1
 }
