@@ -425,14 +425,17 @@ at the middle of its south edge, with the scan and reset pins beside it. The
 pass routes signals on M2 to M6 and brings its supply up to M6 straps, which
 are its supply pins. Nothing of it is drawn on M7 or above.
 
-The top's die is (top cell area + SRAMs + pass outline) / 0.62 at 1.4:1, from
-each level's synthesized area: (12,703 + 18,905 + 10,660) / 0.62 = 68,174 um2,
-rounded to whole rows and sites. The first full pass has these outlines:
+The top's die is (top cell area + SRAMs + pass outline) / 0.62 at 1.4:1, each
+by its footprint in the synthesized netlist, as the floorplan records the
+starting utilization: (13,163 + 18,905 + 10,660) / 0.62 = 68,916 um2, rounded to
+whole rows and sites. (Synthesis's own area figure for the top's cells is
+12,712 um2; the first placement sized the die from it, at 308.83 x 220.59 um,
+and started at 62.7%.) These are the outlines:
 
 =====================  =======================  ====================  ==========
 level                  die (um)                 core                  area (um2)
 =====================  =======================  ====================  ==========
-`capricorn_lds_240`    308.83 x 220.59 (1.4:1)  801 rows x 5,639      68,125
+`capricorn_lds_240`    310.61 x 221.94 (1.4:1)  806 rows x 5,672      68,936
 `lds_pass`             286.09 x 37.26           130 rows x 5,258      10,660
 =====================  =======================  ====================  ==========
 
@@ -441,7 +444,7 @@ region             position (um, die)          contents
 =================  ==========================  =================================================
 clock strip        y 2.16 to 6.48              clock root, the pass's clock drivers, south pin
                                                buffers
-pixel pass         x 11.34 to 297.43,          `u_pass` (R0)
+pixel pass         x 12.26 to 298.35,          `u_pass` (R0)
                    y 6.48 to 43.74
 field bank row     from y 45.90                F0 to F11, bank i over the pass's field slot i,
                                                with pin channels of 13.88 um
@@ -452,7 +455,7 @@ kernel row, power  north                       kernel SRAMs; zone power SRAMs, r
 =================  ==========================  =================================================
 
 `pix_in_*` and `pix_out_*` stand on the west and east edges within the pass's
-height, facing its pins. `core_clk` enters at x 154.4, across from the pass's
+height, facing its pins. `core_clk` enters at x 155.3, across from the pass's
 own clock pin. The top's M1, M2, M5 and M6 straps stop at the pass's edge,
 and its M7 straps cross the pass and land on the pass's M6 supply pins.
 

@@ -1,3 +1,15 @@
+# The lattice is centred on the die. A level that names bump_cross_instance shifts it north so that a VDD row
+# crosses that hardened block a quarter of the way up, and the VSS row half a pitch's offset above it.
+proc lattice_shift {mid_y} {
+    global bump_pitch bump_offset dbu
+    if {![info exists ::bump_cross_instance]} { return 0.0 }
+    set box [[[ord::get_db_block] findInst $::bump_cross_instance] getBBox]
+    set target [expr {([$box yMin] + ([$box yMax] - [$box yMin]) / 4.0) / $dbu}]
+    set vdd_row [expr {$mid_y - 0.5 * $bump_offset}]
+    set shift [expr {fmod($target - $vdd_row, $bump_pitch)}]
+    expr {$shift < 0 ? $shift + $bump_pitch : $shift}
+}
+
 proc bump_centres {net} {
     global bump_pitch bump_offset bump_pad dbu
     set block [ord::get_db_block]
@@ -5,6 +17,7 @@ proc bump_centres {net} {
     set die  [$block getDieArea]
     set mid_x [expr {([$die xMin] + [$die xMax]) / 2.0 / $dbu}]
     set mid_y [expr {([$die yMin] + [$die yMax]) / 2.0 / $dbu}]
+    set mid_y [expr {$mid_y + [lattice_shift $mid_y]}]
     set shift [expr {($net eq "VDD" ? -0.5 : 0.5) * $bump_offset}]
     set centres {}
     for {set i -20} {$i <= 20} {incr i} {

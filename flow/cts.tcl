@@ -186,7 +186,7 @@ foreach memory $memories {
 # at the gate is passed over. A memory clocked late costs hold padding on all its inputs and one clocked early
 # only setup slack on them, so lateness counts double.
 set tap_reach  70.0             ;# um from the memory clock pin to a candidate's driver
-set tap_slew   55.0             ;# ps at the gate's clock pin
+if {![info exists tap_slew]} { set tap_slew 55.0 }   ;# ps at the gate's clock pin, unless the level sets it
 set tap_master BUFx4_ASAP7_75t_SL
 
 proc pin_of {iterm} {

@@ -1,9 +1,9 @@
 # OUTLINE
-# The die holds the top's own cells, the SRAMs and the pass's outline at 62%, at 1.4:1:
-# (12,703 + 18,905 + 10,660) / 0.62 = 68,174 um2. That is 801 rows of 5,639 sites, a core of
-# 304.51 x 216.27 um and a die of 308.83 x 220.59 um.
-set core_rows   801
-set core_sites  5639
+# The die holds the top's own cells, the SRAMs and the pass's outline at 62%, at 1.4:1, each by its footprint
+# in the synthesized netlist: (13,163 + 18,905 + 10,660) / 0.62 = 68,916 um2. That is 806 rows of 5,672 sites,
+# a core of 306.29 x 217.62 um and a die of 310.61 x 221.94 um.
+set core_rows   806
+set core_sites  5672
 
 # The starting utilization is recorded as the outline was sized: synthesized cells, SRAMs and the pass's
 # outline over the die.

@@ -14,3 +14,8 @@ set report_ports {pix_in_valid pix_in_sof scan_en core_rst_n fabric_rst_n}
 # Hold repair on the global routes resizes drivers of long nets from the bank row, so setup is repaired once
 # more after it.
 set setup_after_hold 1
+
+# CLOCK TAPS
+# A memory's gate is hung where its clock pin sees at most 50 ps at placement, 5 ps less than at the released
+# part: one such gate read 60.3 ps at TT in the flat timing of the routed layout, over the 60 ps of every tree pin.
+set tap_slew 50.0
