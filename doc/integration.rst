@@ -299,7 +299,7 @@ figure alone.
 The 240 Hz grade is the same block at four lanes, built as the top
 `capricorn_lds_240` around the hardened pixel pass `lds_pass` (specification,
 "Parameter and grades" and "Floorplan of the 240 Hz grade"). Its outline is
-308.83 x 220.59 um, with the pins on the same edges as the 120 Hz part. Its
+310.61 x 221.94 um, with the pins on the same edges as the 120 Hz part. Its
 hand-off views are not yet made, since the grade is not signed off.
 
 Its port budgets are those of the 120 Hz part, with one exception. The pixel

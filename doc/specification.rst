@@ -457,7 +457,10 @@ kernel row, power  north                       kernel SRAMs; zone power SRAMs, r
 `pix_in_*` and `pix_out_*` stand on the west and east edges within the pass's
 height, facing its pins. `core_clk` enters at x 155.3, across from the pass's
 own clock pin. The top's M1, M2, M5 and M6 straps stop at the pass's edge,
-and its M7 straps cross the pass and land on the pass's M6 supply pins.
+and its M7 straps cross the pass and land on the pass's M6 supply pins. The
+bump lattice is the released part's, shifted north by 17.3 um so that a row of
+VDD bumps crosses the pass a quarter of the way up (y 15.8 um) and a row of
+VSS bumps 25 um above it (y 40.8 um).
 
 The root buffer of `core_clk` stands under the pass, and the trunk runs over
 it on M7 to the branch at the die centre. The pass's clock pin is fed from the

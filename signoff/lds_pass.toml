@@ -35,6 +35,12 @@ sdc = ["constraints/lds_pass_shift.sdc"]
 
 # PORT BUDGETS
 # The top's part of each flat path, from the chip's budgets, the top's buffers and wires and 3 ps kept back.
+# pix_in_ready keeps nothing back: its tight path runs from the pixel inputs, whose budget keeps the 3 ps.
+[[timing.port]]
+name = "pix_in_ready"          # west
+modes = ["func"]
+output_ns = [0.0, 0.306]
+
 [[timing.port]]
 name = "pix_in_*"              # west
 modes = ["func"]
