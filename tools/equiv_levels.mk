@@ -50,9 +50,7 @@ $(GRADE_EQUIV_DIR)/%/in/stages/hints.lec: FORCE
 	if ! diff -rq $$stages $(@D) > /dev/null 2>&1; then rm -rf $(@D) && mkdir -p $(dir $(@D)) && cp -r $$stages $(@D); fi
 
 # NETLISTS
-# Each level's layout written again without its scan outputs, in a session of that level's settings. At the
-# top, the scan inputs of the block's instance are then tied low as in the RTL, since the top's chains feed
-# them only in shift.
+# Each level's layout written again without its scan outputs, in a session of that level's settings.
 GRADE_EQUIV_NETS := $(foreach level,$(GRADE_EQUIV_LEVELS),$(GRADE_EQUIV_DIR)/$(level)/in/net.v)
 $(foreach level,$(GRADE_EQUIV_LEVELS),$(eval $(GRADE_EQUIV_DIR)/$(level)/in/net.v: LEVEL := $(level)))
 $(foreach level,$(GRADE_EQUIV_LEVELS),$(eval $(GRADE_EQUIV_DIR)/$(level)/in/net.v: FLOW_DIR := $(GRADE_EQUIV_FLOW_$(level))))
@@ -73,9 +71,6 @@ $(GRADE_EQUIV_NETS):
 	@$(call grade_need,$(FLOW_DIR)/$(GRADE_EQUIV_STAGE_$(LEVEL)).odb,EQUIV $(LEVEL))
 	NETLIST_ODB=$(FLOW_DIR)/$(GRADE_EQUIV_STAGE_$(LEVEL)).odb NETLIST_FILE=$@.part NETLIST_DROP_PORTS=scan_out \
 	  $(call layout,flow/write_netlist.tcl,$(@D)/../net.log) > /dev/null || { tail -5 $(@D)/../net.log; exit 1; }
-	@if [ -n "$(GRADE_EQUIV_BOXES_$(LEVEL))" ]; then \
-	  perl -0pi -e 's/(\b$(GRADE_BLOCK)\s+\\?$(GRADE_INSTANCE)\s*\(.*?\.scan_in\()\{[^}]*\}/$${1}$(GRADE_BLOCK_CHAINS)'"'"'b0/s or die "no scan input of $(GRADE_INSTANCE)\n"' $@.part \
-	    || { echo "EQUIV $(LEVEL) FAIL"; exit 1; }; fi
 	mv $@.part $@
 
 $(GRADE_EQUIV_DIR)/%/fault/in/net.v: $(GRADE_EQUIV_DIR)/%/in/net.v tools/equiv_levels.mk
