@@ -446,8 +446,10 @@ module lds_pixel_in
     // ports. At most one frame index is open at a time, the granted one.
     assign pix_in_ready = (open_ready & (pix_in_frame == open_frame)) | (ready_space & ~(pix_in_valid & pix_in_sof));
     assign sof_take = pix_in_valid & pix_in_sof & pix_in_ready;
-    assign open_next = (port_mode == PORT_FRAME) & port_first & (state == ACTIVE) & ~started & ~sof_take
-                     & (frame_unity | window_ready);
+    // The taken sof arrives in the port flops a cycle later, and port_first clears only then; the flag must
+    // not open again in between, or a sof of the same index right behind it would pass undecided.
+    assign open_next = (port_mode == PORT_FRAME) & port_first & ~(arrived & in_sof) & (state == ACTIVE) & ~started
+                     & ~sof_take & (frame_unity | window_ready);
 
     always_ff @(posedge clk) begin
       if (rst_early) begin
