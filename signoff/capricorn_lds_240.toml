@@ -86,6 +86,6 @@ top = "capricorn_lds_240_tb"
 files = ["tb/capricorn_lds_240_tb.sv"]
 plusargs = ["+test=latency_complete", "+test=latency_unity_cut", "+test=latency_restart", "+test=stall_long",
             "+test=stall_random +seed=1 +ready=50", "+test=stall_random +seed=2 +ready=85", "+test=sof_window",
-            "+test=stall_edges", "+test=sof_window_edges", "+test=reset_solve"]
+            "+test=stall_edges", "+test=sof_window_edges", "+test=reset_solve", "+test=sof_cut", "+test=frame_sizes"]
 defines = {LDS_LANES = "4"}
 timescale = "1ns/1ps"

@@ -27,7 +27,7 @@ module capricorn_lds_240_tb;
   localparam int STATE_AGE           = 16;      // fabric cycles
 
   // BENCH SIZES
-  localparam int MAX_BEATS  = 4096;
+  localparam int MAX_BEATS  = 8192;
   localparam int MAX_FRAMES = 8;
   localparam int MAX_PASSES = 16;
   localparam int NONE       = 255;
@@ -65,6 +65,8 @@ module capricorn_lds_240_tb;
     int     width;
     int     height;
     int     beats;
+    int     first_beat;        // position in the frame of the first beat offered
+    int     dropped;           // beats offered between frames, taken and dropped
     longint start_edge;
   } pixel_job_t;
 
@@ -191,6 +193,9 @@ module capricorn_lds_240_tb;
   bit     full_rate_expected = 0;  // pix_out_ready high throughout: a frame's beats go in one a cycle
   bit     stall_rule_armed = 0;
   bit     stall_edges_armed = 0;
+  bit     all_kernel_rows = 0;
+  int     dropped_expected = 0;    // EVENTS2.DROPPED at the end of the run
+  int     dropped_taken = 0;
 
   // CASE DATA
   logic [31:0] kernel_words [0:1023];
@@ -339,8 +344,8 @@ module capricorn_lds_240_tb;
     logic [2:0] flags;
     if (!(pixel_busy && pixel_offer))
       return '0;
-    flags = beat_flags(pixel_job.width, pixel_job.height, pixel_beat);
-    return {1'b1, flags, 2'(pixel_job.index), pixel_memory[pixel_beat]};
+    flags = beat_flags(pixel_job.width, pixel_job.height, pixel_job.first_beat + pixel_beat);
+    return {1'b1, flags, 2'(pixel_job.index), pixel_memory[pixel_job.first_beat + pixel_beat]};
   endfunction
 
   function automatic logic [149:0] pixel_pins();
@@ -431,8 +436,18 @@ module capricorn_lds_240_tb;
     if (sample_pixel_take) begin
       pixel_accept();
     end
+    else if (pixel_busy && pixel_offer && pixel_job.dropped && pixel_beat > 0) begin
+      fail($sformatf("beat %0d offered between frames not taken in its first cycle, behind the beat before it",
+                     pixel_job.first_beat + pixel_beat));
+    end
     else if (pixel_busy && pixel_offer && pixel_beat > 0 && full_rate_expected) begin
       fail($sformatf("pass %0d beat %0d not taken within its frame with pix_out_ready high", pixel_job.pass, pixel_beat));
+    end
+    if (!pixel_busy && pixel_queue.size() > 0 && pixel_queue[0].dropped) begin
+      pixel_job = pixel_queue.pop_front();
+      pixel_beat = 0;
+      pixel_busy = 1;
+      $readmemh(frame_file("frame", pixel_job.image), pixel_memory, 0, frame_beats(pixel_job.image) - 1);
     end
     if (!pixel_busy && pixel_queue.size() > 0) begin
       pixel_job = pixel_queue.pop_front();
@@ -448,7 +463,7 @@ module capricorn_lds_240_tb;
     end
     if (pixel_busy && !pixel_offer) begin
       pixel_offer = pixel_beat > 0 || edge_number + 1 >= pixel_job.start_edge;
-      if (pixel_offer && pixel_beat == 0)
+      if (pixel_offer && pixel_beat == 0 && !pixel_job.dropped)
         pass_offer_edge[pixel_job.pass] = edge_number + 1;
     end
   endtask
@@ -456,10 +471,26 @@ module capricorn_lds_240_tb;
   task automatic pixel_accept();
     expect_t entry;
     int pass;
+
+    // beats between frames
+    if (pixel_job.dropped) begin
+      dropped_taken++;
+      pixel_beat++;
+      pixel_offer = 0;
+      if (pixel_beat == pixel_job.beats)
+        pixel_busy = 0;
+      return;
+    end
+
     pass = pixel_job.pass;
     if (pixel_beat == 0) begin
       pass_sof_taken[pass] = 1;
       pass_sof_edge[pass] = edge_number;
+
+      // The sof term is low until the frame is decided, so no sof is taken
+      // in the cycle in which it is first offered.
+      if (edge_number == pass_offer_edge[pass])
+        fail($sformatf("pass %0d sof taken in the cycle it was first offered, before its frame was decided", pass));
     end
     if (stall_rule_armed && stall_steady && out_low_run > INPUT_STALL_CYCLES && pixel_beat > 0)
       fail($sformatf("pass %0d beat %0d taken in cycle %0d of an output stall", pass, pixel_beat, out_low_run));
@@ -775,6 +806,8 @@ module capricorn_lds_240_tb;
   function automatic bit row_needed(input int word);
     int row;
     row = (word % 512) / 16;
+    if (all_kernel_rows)
+      return 1;
     return row == 2 || row == 9 || (row >= 15 && row <= 19) || row == 23 || row == 30;
   endfunction
 
@@ -859,8 +892,30 @@ module capricorn_lds_240_tb;
     job.width = cfg_words[image][0];
     job.height = cfg_words[image][1];
     job.beats = beats < 0 ? frame_beats(image) : beats;
+    job.first_beat = 0;
+    job.dropped = 0;
     job.start_edge = start_edge;
     pixel_queue.push_back(job);
+  endtask
+
+  // Beats of frame image from position first on, offered between frames.
+  // The block takes and drops them, and counts them in EVENTS2.DROPPED
+  // unless they come before the first sof after a reset.
+  task automatic queue_drops(input int image, input int index, input int first, input int beats, input bit counted);
+    pixel_job_t job;
+    job = '0;
+    job.pass = NONE;
+    job.image = image;
+    job.field = NONE;
+    job.index = index;
+    job.width = cfg_words[image][0];
+    job.height = cfg_words[image][1];
+    job.beats = beats;
+    job.first_beat = first;
+    job.dropped = 1;
+    pixel_queue.push_back(job);
+    if (counted)
+      dropped_expected += beats;
   endtask
 
   task automatic wait_pass_sof(input int pass);
@@ -915,8 +970,8 @@ module capricorn_lds_240_tb;
     if (events !== {rejected[7:0], skipped[7:0], unity[7:0], incomplete[7:0]})
       fail($sformatf("EVENTS %h: incomplete %0d, unity %0d, skipped %0d, rejected %0d expected", events,
                      incomplete, unity, skipped, rejected));
-    if (events2[15:0] !== 16'h0)
-      fail($sformatf("EVENTS2 %h: no dropped beat and no format error expected", events2));
+    if (events2[15:0] !== {8'h0, 8'(dropped_expected)})
+      fail($sformatf("EVENTS2 %h: %0d dropped beats and no format error expected", events2, dropped_expected));
   endtask
 
   // Every pass came out whole, each beat once, compensated or at unity as
@@ -1349,6 +1404,78 @@ module capricorn_lds_240_tb;
     report_latency();
   endtask
 
+  // Unity frames of one beat, each cut by the next sof in the cycle after
+  // its sof is taken: first by a sof of another index, then by one of its
+  // own index. Every sof must wait for its own decision.
+  task automatic run_sof_cut();
+    watchdog_edges = 20000;
+    full_rate_expected = 1;
+    load_case("latency_complete", 3);
+    write_config(0);
+    queue_pass(0, 0, 2, NONE, 3);
+    queue_pass(1, 0, 2, NONE, 2, 1);
+    queue_pass(2, 0, 2, NONE, 3, 1);
+    queue_pass(3, 0, 2, NONE, 3);
+    wait_all();
+    check_passes(4);
+    check_events(0, 4, 0, 0);
+    report_pass(1, "unity frame of one beat behind a complete frame");
+    report_pass(2, "unity sof of another index cutting it");
+    report_pass(3, "unity sof of the same index cutting that");
+    report_latency();
+  endtask
+
+  // Frames of other sizes than the committed set: a compensated frame of
+  // 128 x 96 pixels whose dark field takes the gain through most of its
+  // range, cut short in line 90 of subframe 1 by a unity sof of 256 x 16,
+  // a unity frame of 128 x 96 and a compensated frame of 256 x 16. A COMMIT
+  // of the other size lands in the middle of each unity frame, which keeps
+  // the size of the set committed at its sof. Beats that are not a sof are
+  // offered between frames: before the first sof after the reset, right
+  // behind the last beat of the unity frame and of the last compensated
+  // frame, and with the pixel path idle. After the first beat of a group
+  // each is taken in the cycle it is offered, and all but the first group
+  // count in EVENTS2.DROPPED.
+  task automatic run_frame_sizes();
+    watchdog_edges = 160000;
+    full_rate_expected = 1;
+    all_kernel_rows = 1;
+    load_case("frame_sizes", 2);
+    write_config(0);
+    kernel_load();
+    queue_drops(1, 1, 40, 12, 0);
+    queue_tap(0);
+    wait_field(0);
+    write_config(1);
+    queue_pass(0, 0, 0, 0, 0, 3072 + 90 * 32 + 5);
+    queue_pass(1, 1, 1, NONE, 3);
+    wait_pass_beats(1, 600);
+    write_config(0);
+    wait_all();
+    queue_pass(2, 2, 0, NONE, 2);
+    queue_drops(0, 2, 5, 6, 1);
+    wait_pass_beats(2, 1500);
+    write_config(1);
+    wait_all();
+    queue_tap(1);
+    while (!tap_started[1]) next_cycle();
+    core_wait(4);
+    queue_pass(3, 3, 1, 1, 1);
+    queue_drops(1, 1, 2000, 7, 1);
+    wait_all();
+    core_wait(300);
+    queue_drops(1, 1, 517, 4, 1);
+    wait_all();
+    check_passes(4);
+    check_events(0, 2, 0, 0);
+    report_pass(0, "compensated sof of 128 x 96 with 256 x 16 committed, cut short in line 90 of subframe 1");
+    report_pass(1, "unity sof of 256 x 16 cutting it, 128 x 96 committed during the frame");
+    report_pass(2, "unity sof of 128 x 96, 256 x 16 committed during the frame");
+    report_pass(3, "compensated sof of 256 x 16");
+    $display("%0d beats taken between frames, %0d of them counted as dropped", dropped_taken, dropped_expected);
+    report_latency();
+  endtask
+
   // RESETS
   task automatic start_resets();
     core_rst_n = 1'b0;
@@ -1395,6 +1522,8 @@ module capricorn_lds_240_tb;
       "stall_edges":       run_stall_edges();
       "sof_window_edges":  run_sof_window_edges();
       "reset_solve":       run_reset_solve();
+      "sof_cut":           run_sof_cut();
+      "frame_sizes":       run_frame_sizes();
       default:             fail($sformatf("no test %s", test_name));
     endcase
     core_wait(200);
