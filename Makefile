@@ -234,7 +234,8 @@ signoff-solve: $(FLOW_DIR)/8_final.gds $(FLOW_DIR)/8_final.def
 # SIGN-OFF OF THE 240 HZ GRADE
 # Builds the pass to its views and the top around them to the merged GDS, then runs the pass's whole sign-off,
 # and the top's beside the own checks over both levels and the top's solve run. The top's check of its levels
-# reads the pass's run, which therefore ends first. Every step runs, and the target fails if any failed.
+# reads the pass's run, which therefore ends first, and the IR sum reads both of the top's runs, so it comes
+# last. Every step runs, and the target fails if any failed.
 GRADE_SIGNOFF_DIR ?= build/signoff
 GRADE_LEVELS      := lds_pass capricorn_lds_240
 .PHONY: signoff-240
@@ -250,12 +251,14 @@ signoff-240:
 	echo "=== signoff capricorn_lds_240 (beside the rest, log $(GRADE_SIGNOFF_DIR)/capricorn_lds_240-run.log)"; \
 	signoff run signoff/capricorn_lds_240.toml $(SIGNOFF_ARGS) -j $(SIGNOFF_JOBS) --out $(GRADE_SIGNOFF_DIR)/capricorn_lds_240 \
 	  > $(GRADE_SIGNOFF_DIR)/capricorn_lds_240-run.log 2>&1 & run=$$!; \
-	echo "=== grade-checks"; $(MAKE) --no-print-directory grade-checks || failed="$$failed grade-checks"; \
+	echo "=== grade-checks"; $(MAKE) --no-print-directory grade-checks GRADE_CHECKS="$(filter-out grade-ir,$(GRADE_CHECKS))" \
+	  || failed="$$failed grade-checks"; \
 	echo "=== signoff capricorn_lds_240, solve"; \
 	signoff run signoff/capricorn_lds_240.toml -D workload=solve --only power,ir -j $(SIGNOFF_JOBS) \
 	  --out $(GRADE_SIGNOFF_DIR)/capricorn_lds_240-solve > $(GRADE_SIGNOFF_DIR)/capricorn_lds_240-solve.log 2>&1 \
 	  || failed="$$failed signoff-capricorn_lds_240-solve"; \
 	wait $$run || failed="$$failed signoff-capricorn_lds_240"; \
+	echo "=== grade-ir"; $(MAKE) --no-print-directory grade-ir || failed="$$failed grade-ir"; \
 	for level in $(GRADE_LEVELS) capricorn_lds_240-solve; do \
 	  echo "=== $$level"; grep -v '^ *note: survivor' $(GRADE_SIGNOFF_DIR)/$$level*.log | tail -40; done; \
 	if [ -n "$$failed" ]; then echo "make signoff-240: failed:$$failed"; exit 1; fi; \
