@@ -49,16 +49,18 @@ against the planned 86,000. These are the corrected planned sizes. The pixel
 input of the grade decides each sof before taking it, with a same-cycle path
 from the pins to `pix_in_ready` (interface, "Pixel input at four lanes").
 
-The RTL of the 240 Hz grade is not frozen yet. Its first full pass (run
-record "First full pass of the 240 Hz grade") calls for two more RTL changes,
-neither of which changes the function: the pass's scan inputs must be joined
-to the top's scan inputs in the RTL, as the layout joins them, and the
-assertions must wait for a reset before they judge, since sign-off simulates
-one level's RTL beside the other's netlist from random starts. The outlines of
-"Floorplan of the 240 Hz grade" are those that the freeze will fix, since
-neither change moves the synthesized area. The released part's RTL builds the
-same netlists as release 1.0 (run record "Released part unchanged by the
-grade").
+The RTL of the 240 Hz grade was frozen at commit 9d437bc, after its second
+full pass (run record "RTL freeze of the 240 Hz grade"). Three changes came in
+with it. The pass's scan inputs are joined to the top's `scan_in[7:0]` in the
+RTL, as the layout joins them. The assertions judge only after four clock
+edges with their reset on, since sign-off simulates one level's RTL beside
+the other's netlist from random starts. At four lanes the open flag of the
+pixel input stays shut in the cycle after a sof is taken, so that a sof of the
+same index right behind it waits for its own decision, as the interface
+requires. At the freeze the top's die is 310.61 x 221.94 um (68,936 um2) and
+the pass's outline 286.09 x 37.26 um (10,660 um2), as "Floorplan of the 240 Hz
+grade" gives them. The released part's RTL builds the same netlists as release
+1.0 (run record "Released part unchanged by the grade").
 
 Arithmetic
 ----------

@@ -17,6 +17,16 @@ commit     state                                        result
            its index on the port-to-port path) and      byte-equal to the release build's
            every shared stage script with the settings
            of both grade levels
+b46921d    the grade's frozen RTL (pass scan inputs     1_synth.v, 8_final.v, 8_final.def and 8_final.gds
+           joined, assertions armed by the reset),      byte-equal to the release build's, and the bump
+           the shifted bump lattice, the tree's tap     file equal to the committed one
+           slew and the router's gate as levels set
+           them; built in the working checkout into an
+           empty folder
+913e5ae    the frozen RTL of the grade (9d437bc, the    1_synth.v, 8_final.v, 8_final.def and 8_final.gds
+           pixel input's open flag at four lanes) and   byte-equal to the release build's, and the bump
+           every script as above; built in the working  file equal to the committed one
+           checkout into an empty folder
 =========  ===========================================  =================================================
 
 The netlists' checksums (MD5) are cc9f4ea1f4e0c413aaefb263026eb62a for
