@@ -10,7 +10,7 @@ LEVEL_SETTINGS := $(sort $(wildcard flow/settings/$(LEVEL)/*.tcl))
 
 include tools/make.mk
 
-.PHONY: flow synth floorplan pdn scan place check-floorplan check-floorplan-selftest early picture picture-routed picture-grade versions FORCE
+.PHONY: flow synth floorplan pdn scan place check-floorplan check-floorplan-selftest early picture picture-routed picture-grade ir-map-240 versions FORCE
 .DELETE_ON_ERROR:
 
 flow: place check-floorplan
@@ -227,6 +227,13 @@ doc/ir_map_pass.png: $(SIGNOFF_DIR)/$(DESIGN_TOP)/ir/VDD.voltage.csv flow/ir_map
 doc/ir_map_solve.png: $(SIGNOFF_DIR)/$(DESIGN_TOP)-solve/ir/VDD.voltage.csv flow/ir_map.py
 	python3 flow/ir_map.py $(<D)/VDD.voltage.csv $(<D)/VSS.voltage.csv $@ --limit-pct $(IR_LIMIT_PCT)
 
+# The 240 Hz grade's top at the pass workload, from the run of make signoff-240.
+GRADE_SIGNOFF_DIR ?= build/signoff
+ir-map-240: doc/ir_map_240_pass.png
+
+doc/ir_map_240_pass.png: $(GRADE_SIGNOFF_DIR)/capricorn_lds_240/ir/VDD.voltage.csv flow/ir_map.py
+	python3 flow/ir_map.py $(<D)/VDD.voltage.csv $(<D)/VSS.voltage.csv $@ --limit-pct $(IR_LIMIT_PCT)
+
 signoff-solve: $(FLOW_DIR)/8_final.gds $(FLOW_DIR)/8_final.def
 	signoff run signoff/$(DESIGN_TOP).toml -D workload=solve --only power,ir -j $(SIGNOFF_JOBS) \
 	  --out $(SIGNOFF_DIR)/$(DESIGN_TOP)-solve
@@ -236,7 +243,6 @@ signoff-solve: $(FLOW_DIR)/8_final.gds $(FLOW_DIR)/8_final.def
 # and the top's beside the own checks over both levels and the top's solve run. The top's check of its levels
 # reads the pass's run, which therefore ends first, and the IR sum reads both of the top's runs, so it comes
 # last. Every step runs, and the target fails if any failed.
-GRADE_SIGNOFF_DIR ?= build/signoff
 GRADE_LEVELS      := lds_pass capricorn_lds_240
 .PHONY: signoff-240
 
