@@ -279,7 +279,9 @@ plan, and the table gives how the design takes it up.
        boundary a cycle late.
      - locked bench at four lanes (every beat within 32 cycles, pixel
        latency 23); grade bench test=latency_complete and
-       test=latency_unity_cut (latency 23); test=latency_restart (latency 23)
+       test=latency_unity_cut (latency 23); test=sof_cut, which found the
+       flag open again in the cycle after a take (fixed, run record "RTL
+       freeze of the 240 Hz grade"); test=latency_restart (latency 23)
        fails on the outcome of a same-index sof, a listed miss of both
        grades
    * - G2
@@ -306,8 +308,8 @@ plan, and the table gives how the design takes it up.
      - moderate
      - The outline estimate counted the SRAMs' area as cell area and the
        pass's cells at 62% once, so the top would sit at 49%.
-     - Die = (top cell area + SRAMs + pass footprint) / 0.62 at 1.4:1, from
-       each level's synthesized area.
+     - Die = (top cell area + SRAMs + pass footprint) / 0.62 at 1.4:1, each
+       by its footprint in the synthesized netlist.
      - run record "Trial synthesis of the 240 Hz grade"; floorplan checks of
        both levels; clock report of the first placed top
    * - G5

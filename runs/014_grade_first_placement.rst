@@ -10,12 +10,12 @@ pass's stated outline, then on each layout of the pass as its views came.
 Outlines
 --------
 
-==================  ==========================  ====================  ===================
-level               die (um)                    core                  sized from
-==================  ==========================  ====================  ===================
-`lds_pass`          286.09 x 37.26              130 rows x 5,258      6,181 um2 at 62%
-`capricorn_lds_240` 308.83 x 220.59 (1.400:1)   801 rows x 5,639      68,174 um2 of die
-==================  ==========================  ====================  ===================
+===================  ==========================  ====================  ===================
+level                die (um)                    core                  sized from
+===================  ==========================  ====================  ===================
+`lds_pass`           286.09 x 37.26              130 rows x 5,258      6,181 um2 at 62%
+`capricorn_lds_240`  308.83 x 220.59 (1.400:1)   801 rows x 5,639      68,174 um2 of die
+===================  ==========================  ====================  ===================
 
 The top's die is (12,703 + 18,905 + 10,660) / 0.62 = 68,174 um2: its own cells,
 the SRAMs and the pass's whole outline (286.09 x 37.26 um). The pass sits at
@@ -33,7 +33,7 @@ layout                                 setup WNS (SS)  path inside the pass
 =====================================  ==============  ======================================
 pass alone, first cut                  -10.3 ps        4:1 select of the open flags
 top on the pass's first views          -77.1 ps        arc of 158 ps (110-145 in the model)
-pass, flags with the space term        -              arc of about 85 ps
+pass, flags with the space term        -               arc of about 85 ps
 pass, one flag and a 2-bit compare     -1.8 ps         input buffer 18, XNOR2 20, AO31 23,
                                                        output buffer 19 ps
 top on the pass's third views          +3.6 ps         -

@@ -34,6 +34,10 @@ run  what                            stage reached  WNS (ps)     TNS (ns)  hold 
      of both levels                                 pass                                           0 deck     16,251 top
                                                     +6.2 (SO)    0.0       +9.2 (SO)
                                                     top
+016  240 Hz grade, RTL freeze:       GDS, sign-off  -0.6 (SO)    -0.001    +8.2 (SO)     0         0 router,  7,620 pass
+     second full pass of both                       pass                                           0 deck     16,081 top
+     levels                                         +3.1 (SO)    0.0       +9.2 (SO)
+                                                    top
 ===  ==============================  =============  ===========  ========  ============  ========  =========  ==========
 
 WNS and hold are the flow's own, extracted after detailed routing, except
@@ -47,8 +51,9 @@ routing and GDS", "Whole sign-off run and RTL freeze", "Clean build, make
 signoff and the record", "Pixel port and the latency bound", "Rebuild from two
 checkouts", "Flow timing against sign-off", "Hold buffers at their causes",
 "Closure", "Release 1.0", "Trial synthesis of the 240 Hz grade", "Released
-part unchanged by the grade", "First placement of the 240 Hz grade" and "First
-full pass of the 240 Hz grade". Rows 012 to 015 are the 240 Hz grade's, with
+part unchanged by the grade", "First placement of the 240 Hz grade", "First
+full pass of the 240 Hz grade" and "RTL freeze of the 240 Hz grade". Rows 012
+to 016 are the 240 Hz grade's, with
 the figures of each level marked; the areas of row 012 are synthesis's.
 
 signoff.csv holds the main figures of the whole sign-off run, for the record
