@@ -98,3 +98,16 @@ max = 32
 [[goal]]
 figure = "bench_max_solve_cycles"    # last tap beat to field built
 max = 100000
+
+# OUTLINE AT THE GRADE'S RTL FREEZE
+
+[[goal]]
+figure = "die_area_um2"              # 310.61 x 221.94 um, 62% starting utilization with the pass's footprint
+min = 68900
+max = 68975
+
+[[goal]]
+figure = "die_aspect"
+value = "die_width_um / die_height_um"
+min = 1.395
+max = 1.405
