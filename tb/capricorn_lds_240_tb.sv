@@ -20,9 +20,8 @@ module capricorn_lds_240_tb;
   localparam int CORE_RESET_CYCLES   = 16;
   localparam int FABRIC_RESET_CYCLES = 8;
   localparam int LATENCY_LIMIT       = 32;      // every beat, sof beats included
-  localparam int INPUT_STALL_CYCLES  = 2;       // pix_in_ready falls this soon after pix_out_ready
-  localparam int STALL_EDGES         = 3;       // edges seeing pix_out_ready low that may take a beat, lanes full
-  localparam int WINDOW_UNITY_LAST   = 1;       // last sof offset after a tap sof that passes at unity
+  localparam int INPUT_STALL_CYCLES  = 2;       // edges seeing pix_out_ready low that may take a beat, lanes full
+  localparam int WINDOW_WAIT_FIRST   = 0;       // first offset of pixel sof k from tap sof k that waits for its field
   localparam int ANSWER_LIMIT        = 16;      // fabric cycles for a kernel write or a COMMIT
   localparam int STATE_AGE           = 16;      // fabric cycles
 
@@ -494,7 +493,7 @@ module capricorn_lds_240_tb;
     end
     if (stall_rule_armed && stall_steady && out_low_run > INPUT_STALL_CYCLES && pixel_beat > 0)
       fail($sformatf("pass %0d beat %0d taken in cycle %0d of an output stall", pass, pixel_beat, out_low_run));
-    if (stall_edges_armed && stall_steady && out_low_run > STALL_EDGES)
+    if (stall_edges_armed && stall_steady && out_low_run > INPUT_STALL_CYCLES)
       fail($sformatf("pass %0d beat %0d taken on edge %0d of an output stall that began with the lanes full",
                      pass, pixel_beat, out_low_run));
     if (out_low_run > 0) begin
@@ -1281,10 +1280,11 @@ module capricorn_lds_240_tb;
   endtask
 
   // The window of G6 as the interface gives it: a pixel sof k first offered
-  // up to one cycle after the transfer of tap sof k passes at unity and
-  // counts in EVENTS.UNITY; one offered two or more cycles after it waits for
+  // a cycle or more before the transfer of tap sof k passes at unity and
+  // counts in EVENTS.UNITY; one offered in the same cycle or later waits for
   // that tap frame's field. A second pass shows each tap frame whose first
-  // pass was at unity, so that its slot is freed.
+  // pass came out at unity, so that its slot is freed. Pass 0 of the case is
+  // frame 0 at unity and pass f + 1 is frame f with its own field.
   int edge_offsets [5] = '{-1, 0, 1, 2, 3};
 
   task automatic run_sof_window_edges();
@@ -1308,13 +1308,13 @@ module capricorn_lds_240_tb;
     for (int frame = 0; frame < 5; frame++) begin
       offset = edge_offsets[frame];
       index = frame % 4;
-      unity = offset <= WINDOW_UNITY_LAST;
+      unity = offset < WINDOW_WAIT_FIRST;
       wait_all();
       core_wait(8);
       tap_start = edge_number + 4 + (offset < 0 ? -offset : 0);
       pixel_start = tap_start + offset;
       queue_tap(frame, tap_start);
-      queue_pass(pass, pass, frame, unity ? NONE : frame, index, -1, pixel_start);
+      queue_pass(pass, unity ? 0 : frame + 1, frame, unity ? NONE : frame, index, -1, pixel_start);
       while (!tap_started[frame] || !pass_sof_taken[pass] || pass_out_beats[pass] == 0) next_cycle();
       if (tap_sof_edge[frame] != tap_start || pass_offer_edge[pass] != pixel_start)
         fail($sformatf("tap sof %0d taken at edge %0d and pixel sof offered at %0d, planned %0d and %0d", frame,
@@ -1339,9 +1339,9 @@ module capricorn_lds_240_tb;
         fail($sformatf("EVENTS.UNITY %0d after the pixel sof offered %0d cycles after its tap sof, %0d expected",
                        events[15:8], offset, unity_count));
 
-      if (unity) begin
+      if (seen == "unity") begin
         pass++;
-        queue_pass(pass, pass, frame, frame, index);
+        queue_pass(pass, frame + 1, frame, frame, index);
         wait_all();
         $display("pass %0d shows tap frame %0d: %s", pass, frame, outcome(pass));
       end
@@ -1349,7 +1349,7 @@ module capricorn_lds_240_tb;
     end
     wait_all();
     check_passes(pass);
-    check_events(0, 3, 0, 0);
+    check_events(0, unity_count, 0, 0);
     report_latency();
   endtask
 
