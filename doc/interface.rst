@@ -172,16 +172,32 @@ pass early ends it in the same way. Unity gain passes every pixel unchanged. A
 frame passed at unity takes its size from the committed set at its sof beat;
 every other frame from its own tap frame's set.
 
+A field counts as built while the field banks hold it (`STATE` bits 8 and
+7:6), also after a pass of its frame has ended, cut short or complete. A later
+sof with its index, such as one that restarts the frame, is therefore
+compensated with it again, with the set that the field was built with, and
+the field build of a newer frame waits until that pass ends. The 120 Hz part
+passes such a frame at unity gain and counts it in `EVENTS.UNITY`, an erratum
+of release 1.0.
+
 Every sof waits outside the block, with `pix_in_ready` low, until the sequencer
 has decided how its frame is passed: a sof after a complete frame, the first
 sof after a reset, and a sof that cuts a frame short alike. A sof that cuts a
 frame short first lets the beats already taken enter the lanes, so its wait is
 a few cycles longer. The state at the sof beat is the state in the cycle in
-which the sequencer sees the request, a few cycles after the sof is first
-offered. A pixel sof with index k that is first offered between frames up to
-one cycle after the transfer of tap sof k therefore passes at unity gain
-(`EVENTS.UNITY`), and one offered two or more cycles after it waits for that
-tap frame's field.
+which the sequencer sees the request, the third cycle after the sof is first
+offered when no frame is running. A tap sof is in flight from the third cycle
+after its transfer. A pixel sof with index k that is first offered between
+frames in the same cycle as the transfer of tap sof k, or later, therefore
+waits for that tap frame's field, and one offered a cycle or more before it
+passes at unity gain. A tap sof that waits inside the block for its slot
+(see "Statistics tap") is in flight from the first cycle in which that slot is
+free.
+
+In the 120 Hz part a tap sof is in flight only from the fifth cycle after its
+transfer, so there a pixel sof first offered up to one cycle after the
+transfer of tap sof k passes at unity gain (`EVENTS.UNITY`), and one offered
+two or more cycles after it waits for that tap frame's field.
 
 In the 120 Hz part the pixel input looks at each offered beat before it raises
 `pix_in_ready`. Within a frame, ready rises only in the cycle after a beat was
@@ -202,10 +218,12 @@ in the same cycle:
 
 - The registered term is high while the input buffer can take two more beats,
   between frames, and within a frame until its last beat (W x H / 2 beats) is
-  taken. When `pix_out_ready` falls with the lanes full, at most three more
-  beats are taken, the last on the third rising edge that sees it low, so the
-  source stalls and no beat is lost. Lanes that are not full take beats until
-  they are.
+  taken. It falls within two cycles of `pix_out_ready` falling, so the source
+  stalls and no beat is lost. The two cycles count from the first rising edge
+  at which `pix_out_valid` is high and `pix_out_ready` low: beats, sof beats
+  included, can be taken on that edge and the next one, and on no later edge
+  of the stall. While `pix_out_valid` is low, a low `pix_out_ready` holds
+  nothing, and beats are still taken.
 - The sof term is low in every cycle in which a sof is offered whose frame is
   not yet decided. The block keeps an open flag for each of the four frame
   indices. A flag is set only after the sequencer has granted a frame of that
@@ -418,6 +436,10 @@ field builder and link on the power buffer      field builder first, the link ta
 tap sof of frame N+2 and pass N still running   tap held until pass N ends
 pixel sof of a newer frame and an older built   older pass ends as skipped
 field whose pass has not started
+pixel sof with the index of the field in the    240 Hz grade: the frame is compensated
+banks after its pass, and a field build of a    and the field build waits until that pass
+newer frame                                     ends; 120 Hz part: the frame passes at
+                                                unity gain and the build goes ahead
 core reset and a kernel write in flight         ERROR; the write may or may not be in the
                                                 kernel memory, and a retry writes the same
                                                 word again

@@ -62,6 +62,24 @@ the pass's outline 286.09 x 37.26 um (10,660 um2), as "Floorplan of the 240 Hz
 grade" gives them. The released part's RTL builds the same netlists as release
 1.0 (run record "Released part unchanged by the grade").
 
+At the grade's closure three changes of its RTL bring the pixel stream to the
+interface ("Pixel stream" and "Pixel input at four lanes"). Each is built only
+at four lanes, so the released part still builds the netlists of release 1.0:
+
+- The sequencer compensates a pixel frame with the field in the banks when
+  the sof has that field's index and no tap frame of that index is in flight,
+  also after a pass of that frame has ended. The field keeps the size and
+  normalization that it was built with, because its slot may already hold a
+  newer tap frame's set. A field build waits while such a pass runs.
+- The sequencer counts a tap sof as in flight while the collector requests a
+  free slot for it, two cycles before the slot shows it, so a pixel sof first
+  offered in the cycle of the tap sof's transfer, or later, waits for that
+  tap frame's field.
+- The pixel output registers a stall flag (`pix_out_valid` high and
+  `pix_out_ready` low at an edge), and the pixel input clears the registered
+  term of `pix_in_ready` in the cycle after it. A stall then takes beats on
+  its first two edges at most. The port-to-port path is unchanged.
+
 Arithmetic
 ----------
 
@@ -220,6 +238,9 @@ Frame ownership
   build count as done, and a pixel frame with its index passes at unity gain.
 - A pass ends at its last beat, at an early pixel sof, or as skipped when a
   pixel sof arrives with the index of a newer frame.
+- At four lanes a pass can also read a field whose frame has already passed,
+  while the field banks still hold it. No field build starts while any
+  compensated pass runs.
 - Solve N waits for field build N-1, so the solver and the field builder never
   share the MAC slices or the kernel memories.
 - The field builder has priority on the power buffer; the link reads it in the

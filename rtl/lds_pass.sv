@@ -67,6 +67,7 @@ module lds_pass
 
   // PIXEL INPUT
   logic                advance;
+  logic                output_stalled;
   logic                frame_start;
   logic                frame_stop;
   logic                fetch_idle;
@@ -119,6 +120,7 @@ module lds_pass
     .window_take       (window_take),
     .window_ready      (window_ready),
     .advance           (advance),
+    .output_stalled    (output_stalled),
     .feed_valid        (feed_valid),
     .feed_pixel        (feed_pixel),
     .feed_weight_x     (feed_weight_x),
@@ -252,6 +254,7 @@ module lds_pass
     .beat_sub      (beat_tag_out[3+HALVES]),
     .beat_frame    (beat_tag_out[5+HALVES:4+HALVES]),
     .advance       (advance),
+    .output_stalled (output_stalled),
     .pix_out_valid (pix_out_valid),
     .pix_out_ready (pix_out_ready),
     .pix_out_data  (pix_out_data),

@@ -41,6 +41,7 @@ module lds_pixel_in
 
   // LANE FEED
   input  logic                 advance,
+  input  logic                 output_stalled, // the output beat was held at the last edge
   output logic [LANES-1:0]     feed_valid,     // per lane
   output logic [LANES*36-1:0]  feed_pixel,
   output logic [LANES*6-1:0]   feed_weight_x,
@@ -204,12 +205,17 @@ module lds_pixel_in
   // beats. A sof is held off in the same cycle instead, by the open flag of its
   // frame index, which is set only once its frame is granted and, when it is
   // compensated, its first window is loaded.
+  // The registered part also falls on the first held output beat, so that a
+  // stall takes beats on its first two edges at most.
   if (LANES == 4) begin : gen_room_full
     assign room = (skid_count_next == 2'd0) | ((skid_count_next == 2'd1) & ~pix_in_ready);
     assign unplanned_sof = 1'b0;
     assign offer_taken = 1'b1;
-    assign ready_next = room & (frame_open | (port_mode == PORT_SEEK));
+    assign ready_next = room & ~output_stalled & (frame_open | (port_mode == PORT_SEEK));
   end else begin : gen_room_half
+    logic stall_unused;
+
+    assign stall_unused = output_stalled;
     assign room = (skid_count_next == 2'd0) & ~pix_in_ready;
     assign unplanned_sof = 1'b0;
     assign offer_taken = offer_plain | (offer_sof & port_first & ~ready_sent);
@@ -473,6 +479,8 @@ module lds_pixel_in
 
     assert property (@(posedge clk) disable iff (!checks_on || rst) sof_take |-> port_first && state == ACTIVE && !started)
       else $error("lds_pixel_in: sof taken before its frame was decided");
+    assert property (@(posedge clk) disable iff (!checks_on || rst) $past(output_stalled) |-> !pix_in_ready)
+      else $error("lds_pixel_in: ready high two cycles after an output stall began");
   end else begin : gen_ready_held
     always_ff @(posedge clk) begin
       if (rst_early) begin

@@ -14,6 +14,7 @@ module lds_pixel_out #(
   input  logic                beat_sub,
   input  logic [1:0]          beat_frame,
   output logic                advance,
+  output logic                output_stalled,  // pix_out_valid high and pix_out_ready low at the last edge
 
   // PIXEL OUTPUT PORT
   output logic                pix_out_valid,
@@ -117,6 +118,22 @@ module lds_pixel_out #(
     if (buffer_pop) begin
       pix_out_data <= buffer_head[143:0];
     end
+  end
+
+  // STALL FLAG
+  // At four lanes the input port lowers its ready on this flag, so that a stall takes beats on its first two
+  // edges at most. Advance alone shows the stall a cycle later, once the output buffer is full. The flag is
+  // built only at four lanes, since the released part must keep its netlist.
+  if (LANES == 4) begin : gen_stall_flag
+    always_ff @(posedge clk) begin
+      if (rst) begin
+        output_stalled <= 1'b0;
+      end else begin
+        output_stalled <= pix_out_valid & ~pix_out_ready;
+      end
+    end
+  end else begin : gen_stall_none
+    assign output_stalled = 1'b0;
   end
 
   // CHECKS START

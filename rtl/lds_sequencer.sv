@@ -1,7 +1,9 @@
 // Frame sequencer: slot ownership, phase starts, kernel load grant and event counts.
 module lds_sequencer
   import lds_pkg::*;
-(
+#(
+  parameter int LANES = GRADE_LANES
+) (
   input  logic        clk,
   input  logic        rst,
   input  cfg_t        cfg_live,
@@ -89,6 +91,7 @@ module lds_sequencer
   logic [1:0] field_index;
   logic [1:0] last_complete_index;
   logic [1:0] last_solved_index;
+  cfg_t       field_cfg;       // set of the field in the banks, four lanes only
 
   // TAP GRANT
   logic tap_take;
@@ -151,7 +154,9 @@ module lds_sequencer
   logic pass_skip;
   logic pass_grant_field;
   logic pass_grant_unity;
+  logic pass_grant_again;    // compensated with the field still in the banks
   logic skip_build_pending;
+  logic build_hold;
 
   // A tap frame still in collection counts as in flight, because its last
   // statistics writes trail its last beat. If it ends incomplete its slot is
@@ -167,15 +172,43 @@ module lds_sequencer
   assign pass_decide = pass_sof_request & ~pass_active & ~pass_sof_grant;
   assign pass_skip = pass_decide & ~match[older_slot] & match[newest_slot] & slot_busy[older_slot] & ~slot_passed[older_slot];
   assign pass_grant_field = pass_decide & pass_any_match & ~pass_skip & slot_built[pass_target] & field_valid & (field_slot == pass_target);
-  assign pass_grant_unity = pass_decide & ~pass_any_match;
   assign skip_build_pending = ~slot_built[older_slot] & ~(build_running & (compute_slot == older_slot));
+
+  // At four lanes a tap sof counts as in flight from the cycle in which the
+  // collector requests its slot, once that slot is free, and a frame whose
+  // pass has run, cut short or complete, is compensated again while its field
+  // is in the banks. A field build then waits until that pass ends. The
+  // released part decides as release 1.0 did, since its netlist must not move.
+  if (LANES == 4) begin : gen_decide_grade
+    logic tap_in_flight;
+    logic field_again;
+    logic pass_again;
+
+    assign tap_in_flight = tap_sof_request & ~slot_busy[next_slot] & (tap_sof_frame == pass_sof_frame);
+    assign field_again = field_valid & (field_index == pass_sof_frame);
+    assign pass_grant_unity = pass_decide & ~pass_any_match & ~tap_in_flight & ~field_again;
+    assign pass_grant_again = pass_decide & ~pass_any_match & ~tap_in_flight & field_again;
+    assign build_hold = pass_grant_again | (pass_active & pass_again);
+
+    always_ff @(posedge clk) begin
+      if (rst) begin
+        pass_again <= 1'b0;
+      end else if (pass_grant_field || pass_grant_unity || pass_grant_again) begin
+        pass_again <= pass_grant_again;
+      end
+    end
+  end else begin : gen_decide_released
+    assign pass_grant_unity = pass_decide & ~pass_any_match;
+    assign pass_grant_again = 1'b0;
+    assign build_hold = 1'b0;
+  end
 
   // STARTS
   logic start_solve;
   logic start_build;
   logic start_link;
 
-  assign start_build = build_ready;
+  assign start_build = build_ready & ~build_hold;
   assign start_solve = solve_ready & ~build_ready;
   assign start_link = link_ready;
 
@@ -200,7 +233,7 @@ module lds_sequencer
       solve_start <= start_solve;
       build_start <= start_build;
       link_start <= start_link;
-      pass_sof_grant <= pass_grant_field | pass_grant_unity;
+      pass_sof_grant <= pass_grant_field | pass_grant_unity | pass_grant_again;
 
       if (start_solve) begin
         solve_running <= 1'b1;
@@ -224,7 +257,7 @@ module lds_sequencer
         link_running <= 1'b0;
       end
 
-      if (pass_grant_field || pass_grant_unity) begin
+      if (pass_grant_field || pass_grant_unity || pass_grant_again) begin
         pass_active <= 1'b1;
         pass_compensated <= pass_grant_field;
         pass_unity <= pass_grant_unity;
@@ -250,6 +283,8 @@ module lds_sequencer
       pass_cfg <= cfg_live;
     end else if (pass_grant_field) begin
       pass_cfg <= cfg_copy[pass_target];
+    end else if (pass_grant_again) begin
+      pass_cfg <= field_cfg;
     end
   end
 
@@ -338,6 +373,32 @@ module lds_sequencer
     end
   end
 
+  // The slot of the field in the banks may already hold a newer tap frame's
+  // set, so at four lanes the field keeps the size and normalization that it
+  // was built with. The pass reads no other part of the set.
+  if (LANES == 4) begin : gen_field_cfg
+    logic [11:0] field_width;
+    logic [11:0] field_height;
+    logic [15:0] field_norm;
+
+    always_ff @(posedge clk) begin
+      if (build_done && build_running) begin
+        field_width <= compute_cfg.width;
+        field_height <= compute_cfg.height;
+        field_norm <= compute_cfg.field_norm;
+      end
+    end
+
+    always_comb begin
+      field_cfg = '0;
+      field_cfg.width = field_width;
+      field_cfg.height = field_height;
+      field_cfg.field_norm = field_norm;
+    end
+  end else begin : gen_field_cfg_none
+    assign field_cfg = '0;
+  end
+
   // STATUS INDICES
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -419,6 +480,7 @@ module lds_sequencer
   build_done_expected: assert property (@(posedge clk) disable iff (!checks_on || rst !== 1'b0) build_done |-> build_running);
   link_done_expected: assert property (@(posedge clk) disable iff (!checks_on || rst !== 1'b0) link_done |-> link_running);
   pass_done_expected: assert property (@(posedge clk) disable iff (!checks_on || rst !== 1'b0) pass_done |-> pass_active);
+  build_banks_free: assert property (@(posedge clk) disable iff (!checks_on || rst !== 1'b0) start_build |-> !pass_active || pass_unity);
   tap_done_owned: assert property (@(posedge clk) disable iff (!checks_on || rst !== 1'b0) tap_frame_done |-> slot_busy[tap_done_slot] && !slot_complete[tap_done_slot]);
 
 endmodule
