@@ -5,7 +5,7 @@ ROUTE_CHECK_LOG   := $(FLOW_DIR)/check_route.log
 
 # Each fault of the self-test, and a word of the FAIL line that it must bring.
 ROUTE_FAULTS := unrouted_net:unrouted supply_open:unconnected sdc_no_match:nothing macro_off_grid:tracks \
-                router_marker:markers
+                router_marker:markers output_reference:reference
 
 # ROUTED LAYOUT CHECK
 # Only the script's own PASS verdict passes: a crash or a stop before the verdict fails as well.

@@ -94,6 +94,9 @@ if {[info exists ::env(ROUTE_FAULT)]} {
             set drc_report $copy
             set victim $copy
         }
+        output_reference {
+            set victim "an output budget from the falling clock edge at a reference register"
+        }
         default { error "unknown fault $::env(ROUTE_FAULT)" }
     }
     puts "FAULT $::env(ROUTE_FAULT) planted on $victim"
@@ -119,6 +122,13 @@ define_scene fast_shift -mode shift -liberty $fast_libs
 foreach mode {shift func} {
     set_mode $mode
     set_propagated_clock [all_clocks]
+}
+
+# An output budget that the slack section below cannot count from its reference register.
+if {[info exists ::env(ROUTE_FAULT)] && $::env(ROUTE_FAULT) eq "output_reference"} {
+    set_mode func
+    set_output_delay -clock [lindex [all_clocks] 0] -clock_fall -max 100 -add_delay \
+        -reference_pin [lindex [all_registers -clock_pins] 0] [lindex [all_outputs] 0]
 }
 
 # UNCONSTRAINED ENDPOINTS
@@ -301,6 +311,10 @@ if {![file exists $drc_report]} {
 # SLACK
 # Setup and hold on extracted parasitics, both modes at both corners. A row of signoff/pending under the
 # level's slack check, or the level's own row check-route-LEVEL, turns a miss into a note.
+# Output budgets count from the reference register's arrival on the side of each check, as at sign-off. That
+# arrival differs between the corners, and a budget holds one value in a mode, so each corner is timed in a
+# pass of its own with the budgets set from its scenes.
+source flow/port_reference.tcl
 set level_name [expr {[info exists ::env(LEVEL)] && $::env(LEVEL) ne "" ? $::env(LEVEL) : $design_top}]
 set waiver ""
 if {[file exists signoff/pending]} {
@@ -322,7 +336,16 @@ if {[catch {
 } error]} {
     check 0 "parasitics not extracted ($error), so setup and hold were not timed"
 } else {
-    foreach {scene mode corner} {slow func slow fast func fast slow_shift shift slow fast_shift shift fast} {
+    foreach {scene mode corner} {slow func slow slow_shift shift slow fast func fast fast_shift shift fast} {
+        if {![info exists counted($corner)]} {
+            set counted($corner) 1
+            foreach {budget_mode budget_scene} [list func $corner shift ${corner}_shift] {
+                set_mode $budget_mode
+                if {[catch {count_outputs_from_reference $budget_mode $budget_scene $budget_scene} error]} {
+                    check 0 "$budget_mode output budgets at the $corner corner not counted from the reference register: $error"
+                }
+            }
+        }
         set scene_object [sta::find_scene $scene]
         foreach {kind min_max} {setup max hold min} {
             set worst [expr {1e12 * [sta::worst_slack_scene $scene_object $min_max]}]

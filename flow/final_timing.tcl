@@ -32,6 +32,11 @@ read_sdc $sdc_file
 set_propagated_clock [all_clocks]
 read_spef $spef
 
+# OUTPUT BUDGETS
+# Counted from the reference register's arrival on the side of each check, as at sign-off.
+source flow/port_reference.tcl
+count_outputs_from_reference $mode
+
 # REPORT
 set report $flow_dir/8_final.timing_${corner}_$mode.txt
 set summary [format "%s %s: setup wns %.1f ps, tns %.1f ps, hold wns %.1f ps, tns %.1f ps" $corner $mode \

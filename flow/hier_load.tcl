@@ -79,6 +79,14 @@ read_parasitics
 set sta_recovery_removal_checks_enabled 1
 set sta_gated_clock_checks_enabled 1
 
+# OUTPUT BUDGETS
+# Counted from the reference register's arrival on the side of each check, as at sign-off, so that the
+# port-to-port path is timed against its budgets and not against the reference's own clock derate.
+source flow/port_reference.tcl
+if {[catch {count_outputs_from_reference $mode} error]} {
+    fail "output budgets not counted from the reference register: $error"
+}
+
 # Every driver whose net has a load must carry parasitics. Unconnected outputs, such as spare SRAM read bits,
 # have none at either level.
 proc unannotated_loaded_drivers {} {

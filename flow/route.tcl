@@ -54,6 +54,10 @@ if {[catch {global_route -congestion_report_file $congestion_report} message]} {
 # REPAIR ON GLOBAL ROUTES
 set hold_margin 10
 estimate_parasitics -global_routing
+if {$outputs_from_reference} {
+    source flow/port_reference.tcl
+    count_outputs_in_modes
+}
 puts "ROUTE [timing_line {global route}]"
 global_route -start_incremental
 hold_back_paths route
@@ -71,11 +75,14 @@ detailed_placement
 check_placement
 global_route -end_incremental
 estimate_parasitics -global_routing
+if {$outputs_from_reference} {
+    count_outputs_in_modes
+}
 puts "ROUTE [timing_line {global route, repaired}]"
 
 # Detailed routing starts only from a clean global route with timing nearly met.
-# Paths held back from repair are left out of the gate too, for setup and for hold: this timer derates the
-# clock path of the register that their port budgets count from, late on one side and early on the other.
+# Paths held back from repair are left out of the gate too, for setup and for hold, since the level repairs
+# them on their own or not at all.
 set setup_gate -14.0            ;# 2% of the core period
 set hold_gate  0.0
 hold_back_paths route
@@ -110,6 +117,9 @@ set route_args [list -bottom_routing_layer $bottom_layer -top_routing_layer $top
 set extract_args [list -ext_model_file $platform_dir/rcx_patterns.rules]
 detailed_route {*}$route_args
 extract_for_timing {*}$extract_args
+if {$outputs_from_reference} {
+    count_outputs_in_modes
+}
 puts "ROUTE [timing_line {detailed route}]"
 
 # REPAIR ON EXTRACTED WIRES

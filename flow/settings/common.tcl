@@ -97,6 +97,11 @@ proc find_macros {kind} {
     return $found
 }
 
+# OUTPUT BUDGETS IN REPAIR
+# A level of the 240 Hz grade counts its output budgets in the repair stages as sign-off does (flow/port_reference.tcl).
+# The released part keeps the reading that built release 1.0.
+set outputs_from_reference 0
+
 # PATHS HELD BACK FROM REPAIR
 # A level can name paths, each as a list of start and end ports, that repair cannot close, so that they do not
 # hold up the repair of the rest in the stages named. Their cells and nets are kept as they are while the rest

@@ -11,6 +11,9 @@ set pass_instance u_pass
 lappend cell_lefs [file normalize $flow_dir/pass/lds_pass.lef]
 lappend slow_libs $flow_dir/pass/lds_pass_SS_func.lib
 
+# OUTPUT BUDGETS IN REPAIR
+set outputs_from_reference 1
+
 # PATHS HELD BACK FROM REPAIR
 # The one port-to-port path runs through the pass's own select, which the top's repair cannot shorten.
 set held_paths {{{pix_in_valid pix_in_sof pix_in_frame*} pix_in_ready}}

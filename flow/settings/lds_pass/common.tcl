@@ -19,6 +19,9 @@ set signal_layers    M2-M6
 set clock_layers     M4-M6
 set power_top_layers {M6}
 
+# OUTPUT BUDGETS IN REPAIR
+set outputs_from_reference 1
+
 # PATHS HELD BACK FROM REPAIR
 # The same-cycle sof term of pix_in_ready misses its budget by far in this RTL. Placement repairs it with the
 # rest. From the tree on, where repair goes by this one unreachable end and would leave every other path
