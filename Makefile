@@ -247,7 +247,7 @@ signoff-solve: $(FLOW_DIR)/8_final.gds $(FLOW_DIR)/8_final.def
 
 # SIGN-OFF OF THE 240 HZ GRADE
 # Builds the pass to its views and the top around them to the merged GDS, then runs the pass's whole sign-off,
-# and the top's beside the own checks over both levels and the top's solve run. The top's check of its levels
+# and the top's beside the own checks over both levels, the top's clock report and the top's solve run. The top's check of its levels
 # reads the pass's run, which therefore ends first, and the IR sum reads both of the top's runs, so it comes
 # last. Every step runs, and the target fails if any failed.
 GRADE_LEVELS      := lds_pass capricorn_lds_240
@@ -266,6 +266,8 @@ signoff-240:
 	  > $(GRADE_SIGNOFF_DIR)/capricorn_lds_240-run.log 2>&1 & run=$$!; \
 	echo "=== grade-checks"; $(MAKE) --no-print-directory grade-checks GRADE_CHECKS="$(filter-out grade-ir,$(GRADE_CHECKS))" \
 	  || failed="$$failed grade-checks"; \
+	echo "=== clock-report capricorn_lds_240"; $(MAKE) --no-print-directory LEVEL=capricorn_lds_240 clock-report \
+	  || failed="$$failed clock-report-capricorn_lds_240"; \
 	echo "=== signoff capricorn_lds_240, solve"; \
 	signoff run signoff/capricorn_lds_240.toml -D workload=solve --only power,ir -j $(SIGNOFF_JOBS) \
 	  --out $(GRADE_SIGNOFF_DIR)/capricorn_lds_240-solve > $(GRADE_SIGNOFF_DIR)/capricorn_lds_240-solve.log 2>&1 \

@@ -8,6 +8,7 @@ set mode   $::env(CLOCK_MODE)
 set insertion_limit 380.0       ;# core_clk, every register and memory clock pin
 set spread_limit    30.0        ;# port registers about their mean, functional mode
 set pin_slew_limit  60.0        ;# every clock-tree pin at the typical corner
+set fabric_skew_limit 30.0      ;# fabric_clk, between any two of its registers, functional mode
 
 # ONE CORNER, ONE MODE
 set process [dict get {slow SS typical TT fast FF} $corner]
@@ -26,7 +27,7 @@ set block [ord::get_db_block]
 set dbu [$block getDefUnits]
 
 set ::clock_tree_built 1
-read_sdc constraints/capricorn_lds_$mode.sdc
+read_sdc [expr {$mode eq "func" ? $func_sdc : $shift_sdc}]
 set_propagated_clock [all_clocks]
 
 # Memory pins are held to the macros' own Liberty limit at every corner.
@@ -57,6 +58,13 @@ if {[info exists ::env(CLOCK_FAULT)]} {
             insert_buffer -buffer_cell HB4xp67_ASAP7_75t_R -load_pins [sta::find_pin $flop/CLK] \
                 -buffer_name clock_fault -net_name clock_fault
         }
+        late_fabric_register {
+            # The wire to the clock pin of the register behind ahb_hsel gets 100 ps.
+            set path [lindex [find_timing_paths -from [get_ports ahb_hsel] -path_delay max] 0]
+            set clock_pin [get_pins [get_full_name [get_property [get_property $path endpoint] instance]]/CLK]
+            set driver [get_pins -of_objects [get_nets -of_objects $clock_pin] -filter "direction == output"]
+            set_assigned_delay -net -from $driver -to $clock_pin 100
+        }
         default { error "unknown fault $::env(CLOCK_FAULT)" }
     }
     puts "FAULT $::env(CLOCK_FAULT) planted"
@@ -84,6 +92,8 @@ foreach clock [all_clocks] {
     set tree_pins {}
     set registers {}
     set memories {}
+    set blocks {}
+    set cells {}
     while {[llength $nets]} {
         set next {}
         foreach net $nets {
@@ -92,9 +102,12 @@ foreach clock [all_clocks] {
                 set master [$inst getMaster]
                 lappend tree_pins $iterm
                 if {![$iterm isInputSignal]} continue
-                if {[$master isBlock]} {
+                if {[$master isBlock] && [$master getName] in $macro_masters} {
                     lappend memories $iterm
+                } elseif {[$master isBlock]} {
+                    lappend blocks $iterm
                 } elseif {[regexp {^(BUF|INV|HB|ICG)} [$master getName]]} {
+                    dict set cells [$inst getName] [regexp {^ICG} [$master getName]]
                     foreach out [$inst getITerms] {
                         if {[$out isOutputSignal] && [$out getNet] ne "NULL"} { lappend next [$out getNet] }
                     }
@@ -107,7 +120,7 @@ foreach clock [all_clocks] {
         }
         set nets $next
     }
-    dict set trees $name [list $tree_pins $registers $memories]
+    dict set trees $name [list $tree_pins $registers $memories $blocks $cells]
 }
 
 # PORT REGISTERS
@@ -144,8 +157,9 @@ line "clock report of $stage at the $corner corner in $mode mode"
 line "insertion is the late arrival with derates; port registers count at the midpoint of early and late"
 line [format "%-12s %7s %9s %9s %8s %9s %9s %8s %9s %9s" clock sinks min_ps max_ps memories memory_ps port_regs mean_ps spread_ps slew_ps]
 
+set tree_rows {}
 foreach clock [dict keys $trees] {
-    lassign [dict get $trees $clock] tree_pins registers memories
+    lassign [dict get $trees $clock] tree_pins registers memories blocks cells
     set period [get_property [get_clocks $clock] period]
 
     set arrivals {}
@@ -182,6 +196,7 @@ foreach clock [dict keys $trees] {
     if {[dict exists $port_registers $clock]} {
         foreach inst [dict keys [dict get $port_registers $clock]] {
             set iterm [[$block findInst $inst] findITerm CLK]
+            if {$iterm eq "NULL"} continue
             set name [get_full_name [pin_of $iterm]]
             if {![dict exists $arrivals $name]} continue
             dict set port_times $name [expr {[tcl::mathop::+ {*}[dict get $arrivals $name]] / 2}]
@@ -207,7 +222,7 @@ foreach clock [dict keys $trees] {
         set slew [get_property $pin slew_max]
         set worst_slew [expr {max($worst_slew, $slew)}]
         set master [[$iterm getInst] getMaster]
-        if {[$master isBlock]} {
+        if {[$master isBlock] && [$master getName] in $macro_masters} {
             set limit [dict get $memory_slew_limit [$master getName]]
             if {$corner eq "typical"} { set limit [expr {min($limit, $pin_slew_limit)}] }
         } elseif {$corner eq "typical"} {
@@ -222,6 +237,48 @@ foreach clock [dict keys $trees] {
 
     line [format "%-12s %7d %9.1f %9.1f %8d %9.1f %9d %8.1f %9.1f %9.1f" $clock [dict size $arrivals] $first $last \
         [llength $memories] $memory_last [dict size $port_times] $mean $spread $worst_slew]
+
+    # The tree's own figures: its cells, the most of them between the port and a sink, the skew over all
+    # register and memory pins, and the worst slew at them.
+    set levels 0
+    set sink_slew 0.0
+    foreach iterm [concat $registers $memories] {
+        set pin [pin_of $iterm]
+        set sink_slew [expr {max($sink_slew, [get_property $pin slew_max])}]
+        set depth 0
+        set net [$iterm getNet]
+        while {$net ne "NULL" && $depth < 64} {
+            set from ""
+            foreach other [$net getITerms] {
+                if {[$other isOutputSignal]} { set from [$other getInst] }
+            }
+            if {$from eq "" || ![dict exists $cells [$from getName]]} break
+            incr depth
+            set input [$from findITerm [expr {[$from findITerm CLK] ne "NULL" ? "CLK" : "A"}]]
+            set net [$input getNet]
+        }
+        set levels [expr {max($levels, $depth)}]
+    }
+    set gates [llength [lsearch -all [dict values $cells] 1]]
+    lappend tree_rows [format "%-12s %8d %6d %7d %8.1f %12.1f" $clock [expr {[dict size $cells] - $gates}] $gates $levels \
+        [expr {$last - $first}] $sink_slew]
+
+    if {$clock eq "fabric_clk" && $mode eq "func" && $last - $first > $fabric_skew_limit} {
+        fail [format "%s: skew %.1f ps over its registers, over %.0f ps" $clock [expr {$last - $first}] $fabric_skew_limit]
+    }
+
+    foreach iterm $blocks {
+        set pin [pin_of $iterm]
+        lappend tree_rows [format "%-12s block pin %s at %.1f ps, slew %.1f ps" $clock [get_full_name $pin] \
+            [get_property $pin arrival_max_rise] [get_property $pin slew_max]]
+    }
+}
+
+# TREES
+line ""
+line [format "%-12s %8s %6s %7s %8s %12s" clock buffers gates levels skew_ps sink_slew_ps]
+foreach row $tree_rows {
+    line $row
 }
 
 # MEMORIES
@@ -229,7 +286,7 @@ foreach clock [dict keys $trees] {
 line ""
 line [format "%-28s %9s %9s %9s %9s" memory late_ps registers_ps offset_ps slew_ps]
 foreach inst [lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} [$block getInsts]] {
-    if {![[$inst getMaster] isBlock]} continue
+    if {[[$inst getMaster] getName] ni $macro_masters} continue
     set pin [pin_of [$inst findITerm clk]]
     set late [get_property $pin arrival_max_rise]
     set times {}

@@ -147,6 +147,84 @@ if {$clock_trunk} {
     }
 }
 
+# FABRIC TRUNK
+# A level that names fabric_trunk gives that clock a trunk of its own. A root buffer at the pin drives repeaters
+# north along the pin's column and then west to a branch buffer at the median of the clock's registers, from
+# which the tree is built. Registers farther than fabric_reach from the branch are fed from a second buffer
+# beside the root, so that their clock does not run north and back. The released part has no such setting and
+# keeps the builder's own tree, so that its netlists stay as released.
+if {[info exists fabric_trunk]} {
+    set fabric_net [[$block findBTerm $fabric_trunk] getNet]
+    set fabric_sinks [lmap iterm [$fabric_net getITerms] { if {[$iterm isInputSignal]} { set iterm } else continue }]
+    set xs [lsort -real [lmap iterm $fabric_sinks { lindex [$iterm getAvgXY] 1 }]]
+    set ys [lsort -real [lmap iterm $fabric_sinks { lindex [$iterm getAvgXY] 2 }]]
+    set branch_x [expr {[lindex $xs [expr {[llength $xs] / 2}]] / double($dbu)}]
+    set branch_y [expr {[lindex $ys [expr {[llength $ys] / 2}]] / double($dbu)}]
+
+    set near_pins {}
+    set far_pins {}
+    foreach iterm $fabric_sinks {
+        lassign [$iterm getAvgXY] ok x y
+        set pin [sta::find_pin "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+        if {abs($x / double($dbu) - $branch_x) + abs($y / double($dbu) - $branch_y) > $fabric_reach} {
+            lappend far_pins $pin
+        } else {
+            lappend near_pins $pin
+        }
+    }
+
+    set pin_box [[lindex [[$block findBTerm $fabric_trunk] getBPins] 0] getBBox]
+    set pin_x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2.0 / $dbu}]
+    set fabric_root_y [expr {[[$block getCoreArea] yMin] / double($dbu) + 4 * $row_height}]
+    set fabric_root [insert_buffer -buffer_cell $fabric_buffer -net [get_nets [$fabric_net getName]] \
+        -location [list $pin_x $fabric_root_y] -buffer_name ${fabric_trunk}_root -net_name ${fabric_trunk}_trunk]
+    set fabric_root [$block findInst [get_full_name $fabric_root]]
+    set fabric_cells [list $fabric_root]
+    set fabric_nets [list [$fabric_net getName] [[[$fabric_root findITerm Y] getNet] getName]]
+
+    if {[llength $far_pins]} {
+        set fabric_far [insert_buffer -buffer_cell $fabric_far_buffer -load_pins $far_pins \
+            -location [list $pin_x $fabric_root_y] -buffer_name ${fabric_trunk}_south -net_name ${fabric_trunk}_south]
+        lappend fabric_cells [$block findInst [get_full_name $fabric_far]]
+    }
+
+    # Repeaters stand at equal steps along the path, none farther than fabric_segment from the one before.
+    set rise [expr {$branch_y - $fabric_root_y}]
+    set length [expr {abs($rise) + abs($pin_x - $branch_x)}]
+    set steps [expr {int(ceil($length / $fabric_segment))}]
+    set loads $near_pins
+    for {set step 1} {$step <= $steps} {incr step} {
+        set along [expr {$length * $step / $steps}]
+        if {$along <= abs($rise)} {
+            set location [list $pin_x [expr {$fabric_root_y + ($rise < 0 ? -$along : $along)}]]
+        } else {
+            set across [expr {$along - abs($rise)}]
+            set location [list [expr {$branch_x < $pin_x ? $pin_x - $across : $pin_x + $across}] $branch_y]
+        }
+        set name [expr {$step == $steps ? "${fabric_trunk}_branch" : "${fabric_trunk}_repeater_$step"}]
+        set buffer [insert_buffer -buffer_cell $fabric_buffer -load_pins $loads -location $location \
+            -buffer_name $name -net_name ${name}_out]
+        set buffer [$block findInst [get_full_name $buffer]]
+        lappend fabric_cells $buffer
+        set out [[$buffer findITerm Y] getNet]
+        if {$step < $steps} { lappend fabric_nets [$out getName] }
+        set loads [lmap iterm [$out getITerms] {
+            if {[$iterm isInputSignal]} { sta::find_pin "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]" } else continue
+        }]
+    }
+    detailed_placement
+
+    # Every cell and net of the trunk is held, but the branch's and the far buffer's outputs, on which the tree
+    # is built.
+    set_dont_touch [concat [lmap inst $fabric_cells { $inst getName }] $fabric_nets]
+    puts [format "CTS %s: %d registers within %.0f um of the branch at (%.1f, %.1f), %d farther, trunk %.1f um in %d steps" \
+        $fabric_trunk [llength $near_pins] $fabric_reach $branch_x $branch_y [llength $far_pins] $length $steps]
+    foreach inst $fabric_cells {
+        lassign [$inst getLocation] x y
+        puts [format "CTS %s at (%.1f, %.1f)" [$inst getName] [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]]
+    }
+}
+
 # TREE
 set tree_buffers {BUFx4_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL}
 set root_buffer  BUFx16f_ASAP7_75t_SL
@@ -156,6 +234,58 @@ set tree_reach   70            ;# um between tree cells at most, which keeps the
 clock_tree_bounded $tree_skew $tree_slew -buf_list $tree_buffers -root_buf $root_buffer \
     -distance_between_buffers $tree_reach
 report_cts
+
+# FABRIC BALANCE
+# The far registers' clock takes the short way along the south edge and comes early. Buffers go in behind the
+# far buffer, beside it, as many as bring those registers' mean arrival nearest that of the registers at the
+# branch at the slow corner.
+if {[info exists fabric_trunk] && [info exists fabric_far]} {
+    proc mean_arrival {pins} {
+        estimate_parasitics -placement
+        set sum 0.0
+        foreach pin $pins { set sum [expr {$sum + [get_property $pin arrival_max_rise]}] }
+        expr {$sum / [llength $pins]}
+    }
+    set target [mean_arrival $near_pins]
+    set fabric_far [$block findInst [get_full_name $fabric_far]]
+    lassign [$fabric_far getLocation] far_x far_y
+    set arrival [mean_arrival $far_pins]
+    set first $arrival
+    set chain {}
+    while {$arrival < $target && [llength $chain] < $fabric_chain_limit} {
+        set previous $arrival
+        set loads [lmap iterm [[[$fabric_far findITerm Y] getNet] getITerms] {
+            if {[$iterm isInputSignal]} { sta::find_pin "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]" } else continue
+        }]
+        set buffer [insert_buffer -buffer_cell $fabric_chain_buffer -load_pins $loads \
+            -location [list [expr {$far_x / double($dbu)}] [expr {$far_y / double($dbu)}]] \
+            -buffer_name ${fabric_trunk}_south_delay -net_name ${fabric_trunk}_south_delay]
+        lappend chain [get_full_name $buffer]
+        set arrival [mean_arrival $far_pins]
+    }
+
+    # The last buffer goes again where the registers were nearer the target without it.
+    if {[llength $chain] && $target - $previous < $arrival - $target} {
+        set buffer [$block findInst [lindex $chain end]]
+        set feed [[$buffer findITerm A] getNet]
+        set net [[$buffer findITerm Y] getNet]
+        foreach iterm [$net getITerms] {
+            if {[$iterm getInst] eq $buffer} continue
+            $iterm disconnect
+            $iterm connect $feed
+        }
+        odb::dbInst_destroy $buffer
+        odb::dbNet_destroy $net
+        set chain [lrange $chain 0 end-1]
+        set arrival [mean_arrival $far_pins]
+    }
+    if {[llength $chain]} {
+        set_dont_touch $chain
+        detailed_placement
+    }
+    puts [format "CTS %s: %d far registers at %.1f ps behind %d delay buffers (%.1f ps without), those at the branch at %.1f ps" \
+        $fabric_trunk [llength $far_pins] $arrival [llength $chain] $first $target]
+}
 
 # SCAN CHAINS ON THE TREE
 # The chains were stitched by location before the tree existed, so neighbours in a chain often hang on
@@ -187,6 +317,7 @@ foreach memory $memories {
 # only setup slack on them, so lateness counts double.
 set tap_reach  70.0             ;# um from the memory clock pin to a candidate's driver
 if {![info exists tap_slew]} { set tap_slew 55.0 }   ;# ps at the gate's clock pin, unless the level sets it
+if {![info exists tap_slew_shared]} { set tap_slew_shared 0 }
 set tap_master BUFx4_ASAP7_75t_SL
 
 proc pin_of {iterm} {
@@ -209,7 +340,7 @@ while {[llength $nets]} {
 
 # Hangs a memory's gate on the candidate that brings its clock pin nearest to the target arrival.
 proc hang_memory {macro gate taps target} {
-    global block tap_master tap_slew
+    global block tap_master tap_slew tap_slew_shared
     lassign [[$macro findITerm clk] getAvgXY] ok pin_x pin_y
     set tap_buffer [odb::dbInst_create $block [[ord::get_db] findMaster $tap_master] "[$macro getName]_clock_tap_buffer"]
     set tap_net [odb::dbNet_create $block "[$macro getName]_clock_tap"]
@@ -230,6 +361,11 @@ proc hang_memory {macro gate taps target} {
             set offset [expr {[get_property [pin_of [$macro findITerm clk]] arrival_max_rise] - $target}]
             set slew [get_property [pin_of [$gate findITerm CLK]] slew_max]
             if {$buffered} { set slew [expr {max($slew, [get_property [pin_of [$tap_buffer findITerm A]] slew_max])}] }
+            if {$tap_slew_shared} {
+                foreach other [$net getITerms] {
+                    if {[$other isInputSignal]} { set slew [expr {max($slew, [get_property [pin_of $other] slew_max])}] }
+                }
+            }
             set cost [expr {($offset > 0 ? 2 * $offset : -$offset) + $buffered + ($slew > $tap_slew ? 1000 : 0)}]
             if {$best eq "" || $cost < [lindex $best 0]} { set best [list $cost $net $buffered $offset $slew] }
             [$gate findITerm CLK] disconnect
@@ -334,6 +470,10 @@ foreach mode {shift func} {
     set_propagated_clock [all_clocks]
 }
 estimate_parasitics -placement
+if {$outputs_from_reference} {
+    source flow/port_reference.tcl
+    count_outputs_in_modes
+}
 puts [format "CTS before repair: setup wns %.1f ps, tns %.1f ps, hold wns %.1f ps" \
     [sta::worst_slack -max] [sta::total_negative_slack -max] [sta::worst_slack -min]]
 

@@ -9,6 +9,10 @@ FUNC_SDC     := constraints/capricorn_lds_240_func.sdc
 SHIFT_SDC    := constraints/capricorn_lds_240_shift.sdc
 BUMP_FILE    := signoff/capricorn_lds_240.bumps.toml
 
+# The pixel port registers stand inside the pass, so the clock report's late-register fault is planted on a
+# fabric register of the designed fabric tree.
+CLOCK_FAULTS := weak_memory_buffer late_fabric_register
+
 # HARDENED PASS
 # The pass level's committed abstract and timing models, and its final layout.
 PASS_LEF     ?= views/lds_pass.lef

@@ -7,6 +7,16 @@ set block_clock_buffer     BUFx4_ASAP7_75t_L
 set block_chain_limit      16
 set port_register_patterns {stat_* laser_*}
 
+# fabric_clk enters at the south-east corner, about 320 um from its registers under the AHB pins, and gets a
+# trunk of its own up the east side. Its steps of at most 110 um are the core trunk's length without a repeater.
+set fabric_trunk        fabric_clk
+set fabric_buffer       BUFx16f_ASAP7_75t_SL
+set fabric_far_buffer   BUFx8_ASAP7_75t_SL
+set fabric_segment      110.0   ;# um between trunk buffers at most
+set fabric_reach        70.0    ;# um from the branch, beyond which a register hangs off the root
+set fabric_chain_buffer BUFx4_ASAP7_75t_L
+set fabric_chain_limit  8
+
 # REPORTS
 set report_ports {pix_in_valid pix_in_sof scan_en core_rst_n fabric_rst_n}
 
@@ -19,3 +29,7 @@ set setup_after_hold 1
 # A memory's gate is hung where its clock pin sees at most 50 ps at placement, 5 ps less than at the released
 # part: one such gate read 60.3 ps at TT in the flat timing of the routed layout, over the 60 ps of every tree pin.
 set tap_slew 50.0
+# A gate hung on a net also slows the edge at every pin already on it, so each candidate is judged by the worst
+# slew on its net. Two memory gates shared one leaf in a trial tree and the first read 58 ps at SS. The released
+# part judges the gate alone, as released.
+set tap_slew_shared 1
