@@ -247,9 +247,9 @@ signoff-solve: $(FLOW_DIR)/8_final.gds $(FLOW_DIR)/8_final.def
 
 # SIGN-OFF OF THE 240 HZ GRADE
 # Builds the pass to its views and the top around them to the merged GDS, then runs the pass's whole sign-off,
-# and the top's beside the own checks over both levels, the top's clock report and the top's solve run. The top's check of its levels
-# reads the pass's run, which therefore ends first, and the IR sum reads both of the top's runs, so it comes
-# last. Every step runs, and the target fails if any failed.
+# and the top's beside the own checks over both levels, the top's clock report and the top's solve run. The
+# top's check of its levels reads the pass's run, which therefore ends first, and the flat drop and the IR sum
+# read both of the top's runs, so they come last. Every step runs, and the target fails if any failed.
 GRADE_LEVELS      := lds_pass capricorn_lds_240
 .PHONY: signoff-240
 
@@ -264,7 +264,7 @@ signoff-240:
 	echo "=== signoff capricorn_lds_240 (beside the rest, log $(GRADE_SIGNOFF_DIR)/capricorn_lds_240-run.log)"; \
 	signoff run signoff/capricorn_lds_240.toml $(SIGNOFF_ARGS) -j $(SIGNOFF_JOBS) --out $(GRADE_SIGNOFF_DIR)/capricorn_lds_240 \
 	  > $(GRADE_SIGNOFF_DIR)/capricorn_lds_240-run.log 2>&1 & run=$$!; \
-	echo "=== grade-checks"; $(MAKE) --no-print-directory grade-checks GRADE_CHECKS="$(filter-out grade-ir,$(GRADE_CHECKS))" \
+	echo "=== grade-checks"; $(MAKE) --no-print-directory grade-checks GRADE_CHECKS="$(filter-out grade-ir grade-ir-flat,$(GRADE_CHECKS))" \
 	  || failed="$$failed grade-checks"; \
 	echo "=== clock-report capricorn_lds_240"; $(MAKE) --no-print-directory LEVEL=capricorn_lds_240 clock-report \
 	  || failed="$$failed clock-report-capricorn_lds_240"; \
@@ -273,6 +273,7 @@ signoff-240:
 	  --out $(GRADE_SIGNOFF_DIR)/capricorn_lds_240-solve > $(GRADE_SIGNOFF_DIR)/capricorn_lds_240-solve.log 2>&1 \
 	  || failed="$$failed signoff-capricorn_lds_240-solve"; \
 	wait $$run || failed="$$failed signoff-capricorn_lds_240"; \
+	echo "=== grade-ir-flat"; $(MAKE) --no-print-directory grade-ir-flat || failed="$$failed grade-ir-flat"; \
 	echo "=== grade-ir"; $(MAKE) --no-print-directory grade-ir || failed="$$failed grade-ir"; \
 	for level in $(GRADE_LEVELS) capricorn_lds_240-solve; do \
 	  echo "=== $$level"; grep -v '^ *note: survivor' $(GRADE_SIGNOFF_DIR)/$$level*.log | tail -40; done; \

@@ -75,7 +75,7 @@ GRADE_SDC_func  = $(or $(call grade_mode_sdc,func),$(GRADE_SIGNOFF)-has-no-func-
 GRADE_SDC_shift = $(or $(call grade_mode_sdc,shift),$(GRADE_SIGNOFF)-has-no-shift-mode)
 GRADE_TOP_SPEF   ?= $(GRADE_TOP_FLOW)/8_final.spef
 GRADE_BLOCK_SPEF ?= $(GRADE_BLOCK_FLOW)/8_final.spef
-HIER_INPUTS = flow/hier_load.tcl flow/settings/common.tcl $(wildcard $(GRADE_SIGNOFF) $(GRADE_SDC_func) $(GRADE_SDC_shift)) \
+HIER_INPUTS = flow/hier_load.tcl flow/port_reference.tcl flow/settings/common.tcl $(wildcard $(GRADE_SIGNOFF) $(GRADE_SDC_func) $(GRADE_SDC_shift)) \
 	$(SDC_PROCEDURES)
 
 # $(call grade_flat,SCRIPT,CORNER,MODE,REPORT,LOG[,BLOCK_SPEF])
@@ -336,12 +336,19 @@ grade-ir-selftest: flow/hier_ir_sum.py
 # workload's sign-off runs and each memory at the workload's figure. The top's sign-off run takes the block as
 # one terminal on each of its straps, so this check stands for the drop at the block's cells. The top's M6-M7
 # vias over the block meet the block's own M6 straps, so the two grids join without a pin between them.
-.PHONY: grade-ir-flat grade-ir-flat-selftest
-GRADE_IR_FLAT_DIR         := $(GRADE_DIR)/ir_flat
+# The analysis runs in OpenROAD, as sign-off's does. The router's own analysis draws a macro's current at every
+# via on its pins and builds a third of sign-off's resistors, and read the top alone 1.74 mV (VDD) and
+# 0.90 mV (VSS) above sign-off at the top's cells, with sign-off's resistances and feed.
+.PHONY: grade-ir-flat grade-ir-flat-selftest grade-ir-flat-calibrate
+GRADE_IR_FLAT_DIR         ?= $(GRADE_DIR)/ir_flat
+GRADE_IR_FLAT_THREADS     ?= 1
 GRADE_IR_FLAT_LAYOUT      := $(GRADE_IR_FLAT_DIR)/layout
+GRADE_IR_FLAT_TOP_LAYOUT  := $(GRADE_IR_FLAT_DIR)/top_layout
 GRADE_IR_FLAT_WORKLOADS   := pass solve
 GRADE_IR_FLAT_POWER_pass  := build/signoff/$(GRADE_TOP)/power/instances.tsv
 GRADE_IR_FLAT_POWER_solve := build/signoff/$(GRADE_TOP)-solve/power/instances.tsv
+GRADE_IR_FLAT_SIGNOFF_pass  := build/signoff/$(GRADE_TOP)/ir
+GRADE_IR_FLAT_SIGNOFF_solve := build/signoff/$(GRADE_TOP)-solve/ir
 GRADE_IR_FLAT_BLOCK_POWER := build/signoff/$(GRADE_BLOCK)/power/instances.tsv
 GRADE_IR_FLAT_BUMPS       := signoff/$(GRADE_TOP).bumps.toml
 GRADE_IR_FLAT_LIMITS      := signoff/$(GRADE_TOP).limits.toml
@@ -350,20 +357,18 @@ GRADE_IR_FLAT_TOP_DEF     := $(GRADE_TOP_FLOW)/$(GRADE_TOP_STAGE).def
 GRADE_IR_FLAT_BLOCK_DEF   := $(GRADE_BLOCK_FLOW)/$(GRADE_BLOCK_STAGE).def
 GRADE_IR_FLAT_SCRIPTS     := flow/hier_ir_flat.py flow/hier_ir_flat.tcl flow/hier_ir_flat_place.tcl
 GRADE_IR_FLAT_SUPPLY      := 0.7
-# A bump point stands for a square as wide as the M9 strap under it. The points lie 4 um apart along the
-# strap, so the squares tile the pad's length on it.
+# Sign-off feeds the top at a 4 um square on the M9 strap around each bump point, and so does the analysis.
 GRADE_IR_FLAT_SOURCE_UM   := 4.0
+GRADE_IR_FLAT_TOLERANCE_MV := 0.5
+GRADE_IR_FLAT_SIGNOFF_SCRIPTS := $(foreach workload,$(GRADE_IR_FLAT_WORKLOADS),$(addprefix \
+	$(GRADE_IR_FLAT_SIGNOFF_$(workload))/,VDD.tcl VSS.tcl))
+GRADE_IR_FLAT_RESISTANCE  := $(GRADE_IR_FLAT_DIR)/resistance.tsv
 
-grade-ir-flat grade-ir-flat-selftest: LEVEL := $(GRADE_TOP)
-grade-ir-flat grade-ir-flat-selftest: FLOW_DIR := $(GRADE_TOP_FLOW)
-grade-ir-flat grade-ir-flat-selftest: DESIGN_TOP := capricorn_lds
-grade-ir-flat grade-ir-flat-selftest: BUMP_FILE := $(GRADE_IR_FLAT_BUMPS)
-grade-ir-flat grade-ir-flat-selftest: THREADS := 4
-$(GRADE_IR_FLAT_LAYOUT)/%: LEVEL := $(GRADE_TOP)
-$(GRADE_IR_FLAT_LAYOUT)/%: FLOW_DIR := $(GRADE_TOP_FLOW)
-$(GRADE_IR_FLAT_LAYOUT)/%: DESIGN_TOP := capricorn_lds
-$(GRADE_IR_FLAT_LAYOUT)/%: BUMP_FILE := $(GRADE_IR_FLAT_BUMPS)
-$(GRADE_IR_FLAT_LAYOUT)/%: THREADS := 4
+$(GRADE_IR_FLAT_LAYOUT)/placement.txt: LEVEL := $(GRADE_TOP)
+$(GRADE_IR_FLAT_LAYOUT)/placement.txt: FLOW_DIR := $(GRADE_TOP_FLOW)
+$(GRADE_IR_FLAT_LAYOUT)/placement.txt: DESIGN_TOP := capricorn_lds
+$(GRADE_IR_FLAT_LAYOUT)/placement.txt: BUMP_FILE := $(GRADE_IR_FLAT_BUMPS)
+$(GRADE_IR_FLAT_LAYOUT)/placement.txt: THREADS := $(GRADE_IR_FLAT_THREADS)
 
 # The block instance's place and orientation, from the top's database
 $(GRADE_IR_FLAT_LAYOUT)/placement.txt: $(call grade_input,$(GRADE_IR_FLAT_TOP_ODB)) flow/hier_ir_flat_place.tcl
@@ -372,7 +377,15 @@ $(GRADE_IR_FLAT_LAYOUT)/placement.txt: $(call grade_input,$(GRADE_IR_FLAT_TOP_OD
 	@IR_FLAT_ODB=$(GRADE_IR_FLAT_TOP_ODB) IR_FLAT_PLACEMENT=$@ $(call layout,flow/hier_ir_flat_place.tcl,$(@:.txt=.log)) \
 	  > /dev/null || { grep '^IR_FLAT' $(@:.txt=.log); echo "IR_FLAT FAIL: no place of $(GRADE_INSTANCE)"; exit 1; }
 
-# $(call grade_ir_flat_layout,FOLDER[,FAULT]): the flat supply layout, its cell list and the source files
+# Sign-off's table of resistances, which every run of both workloads must state alike
+$(GRADE_IR_FLAT_RESISTANCE): $(foreach script,$(GRADE_IR_FLAT_SIGNOFF_SCRIPTS),$(call grade_input,$(script))) \
+		flow/hier_ir_flat.py
+	@mkdir -p $(@D)
+	@$(call grade_need,$(GRADE_IR_FLAT_SIGNOFF_SCRIPTS),IR_FLAT)
+	@python3 flow/hier_ir_flat.py resistance --signoff-script $(GRADE_IR_FLAT_SIGNOFF_SCRIPTS) --out $@.part \
+	  > $(@:.tsv=.txt); status=$$?; cat $(@:.tsv=.txt); [ $$status = 0 ] && mv $@.part $@
+
+# $(call grade_ir_flat_layout,FOLDER[,FAULT]): the flat supply layout, its cell list and the pin boxes
 grade_ir_flat_layout = python3 flow/hier_ir_flat.py layout --top-def $(GRADE_IR_FLAT_TOP_DEF) \
 	--block-def $(GRADE_IR_FLAT_BLOCK_DEF) --placement $(GRADE_IR_FLAT_LAYOUT)/placement.txt \
 	--bumps $(GRADE_IR_FLAT_BUMPS) --source-um $(GRADE_IR_FLAT_SOURCE_UM) --supply $(GRADE_IR_FLAT_SUPPLY) \
@@ -384,39 +397,84 @@ $(GRADE_IR_FLAT_LAYOUT)/flat.def: $(GRADE_IR_FLAT_LAYOUT)/placement.txt $(call g
 	@$(call grade_need,$(GRADE_IR_FLAT_TOP_DEF) $(GRADE_IR_FLAT_BLOCK_DEF) $(GRADE_IR_FLAT_BUMPS),IR_FLAT)
 	@$(call grade_ir_flat_layout,$(@D))
 
-# $(call grade_ir_flat_rail,RUN,LAYOUT,RAIL)
+# The top alone, with the block kept as its macro, as sign-off reads it
+$(GRADE_IR_FLAT_TOP_LAYOUT)/flat.def: $(call grade_input,$(GRADE_IR_FLAT_TOP_DEF)) $(call grade_input,$(GRADE_IR_FLAT_BUMPS)) \
+		flow/hier_ir_flat.py
+	@mkdir -p $(@D)
+	@$(call grade_need,$(GRADE_IR_FLAT_TOP_DEF) $(GRADE_IR_FLAT_BUMPS),IR_FLAT)
+	@python3 flow/hier_ir_flat.py layout --top-def $(GRADE_IR_FLAT_TOP_DEF) --instance $(GRADE_INSTANCE) \
+	  --block-master $(GRADE_BLOCK) --bumps $(GRADE_IR_FLAT_BUMPS) --source-um $(GRADE_IR_FLAT_SOURCE_UM) \
+	  --supply $(GRADE_IR_FLAT_SUPPLY) --def-out $@ --cells $(@D)/cells.txt --sources-prefix $(@D)/ > $(@D)/flat.txt; \
+	status=$$?; cat $(@D)/flat.txt; exit $$status
+
+# $(call grade_ir_flat_rail,RUN,LAYOUT,RAIL,RESISTANCE[,CURRENTS])
 grade_ir_flat_rail = IR_FLAT_NET=$(3) IR_FLAT_RUN=$(1) IR_FLAT_SUPPLY=$(GRADE_IR_FLAT_SUPPLY) \
-	IR_FLAT_DEF=$(2)/flat.def IR_FLAT_POWER=$(1)/power.tsv IR_FLAT_SOURCES=$(2)/$(3).sources \
-	$(call layout,flow/hier_ir_flat.tcl,$(1)/$(3).log) > /dev/null 2>&1
+	IR_FLAT_DEF=$(2)/flat.def IR_FLAT_POWER=$(1)/power.tsv IR_FLAT_PINS=$(2)/$(3).pins IR_FLAT_RESISTANCE=$(4) \
+	$(if $(5),IR_FLAT_CURRENTS=$(1)/$(3).current.csv) LEVEL=$(GRADE_TOP) FLOW_DIR=$(GRADE_TOP_FLOW) \
+	DESIGN_TOP=capricorn_lds PLATFORM_DIR=$(PLATFORM_DIR) BUMP_FILE=$(GRADE_IR_FLAT_BUMPS) \
+	nice openroad -no_init -no_splash -threads $(GRADE_IR_FLAT_THREADS) -exit -log $(1)/$(3).log flow/hier_ir_flat.tcl \
+	> /dev/null 2>&1
+
+# $(call grade_ir_flat_power,RUN,LAYOUT,WORKLOAD[,OPTIONS])
+grade_ir_flat_power = python3 flow/hier_ir_flat.py power --top-power $(GRADE_IR_FLAT_POWER_$(3)) \
+	--block-power $(GRADE_IR_FLAT_BLOCK_POWER) --macros signoff/$(GRADE_TOP).power_$(3).toml --instance $(GRADE_INSTANCE) \
+	--block-master $(GRADE_BLOCK) --cells $(2)/cells.txt --supply $(GRADE_IR_FLAT_SUPPLY) --out $(1)/power.tsv $(4) \
+	> $(1)/power.txt
+
+# Old results go first, so that no rail is judged on them.
+grade_ir_flat_clean = rm -f $(1)/power.tsv $(1)/report.txt $(addprefix $(1)/,$(foreach rail,$(2),$(rail).log \
+	$(rail).voltage.csv $(rail).current.csv $(rail).errors)); mkdir -p $(1)
 
 # $(call grade_ir_flat_run,RUN,LAYOUT,WORKLOAD,RAILS[,POWER_OPTIONS]): the power table, the rails side by side
-# and the report, whose verdict is the status. Old results go first, so that no rail is judged on them.
-grade_ir_flat_run = rm -f $(1)/power.tsv $(1)/report.txt $(addprefix $(1)/,$(foreach rail,$(4),$(rail).log \
-	$(rail).voltage.csv $(rail).errors)); mkdir -p $(1); \
-	python3 flow/hier_ir_flat.py power --top-power $(GRADE_IR_FLAT_POWER_$(3)) --block-power $(GRADE_IR_FLAT_BLOCK_POWER) \
-	  --macros signoff/$(GRADE_TOP).power_$(3).toml --instance $(GRADE_INSTANCE) --block-master $(GRADE_BLOCK) \
-	  --cells $(2)/cells.txt --supply $(GRADE_IR_FLAT_SUPPLY) --out $(1)/power.tsv $(5) > $(1)/power.txt; \
-	$(foreach rail,$(4),( $(call grade_ir_flat_rail,$(1),$(2),$(rail)) ) &) wait; \
+# and the report, whose verdict is the status
+grade_ir_flat_run = $(call grade_ir_flat_clean,$(1),$(4)); $(call grade_ir_flat_power,$(1),$(2),$(3),$(5)); \
+	$(foreach rail,$(4),( $(call grade_ir_flat_rail,$(1),$(2),$(rail),$(GRADE_IR_FLAT_RESISTANCE)) ) &) wait; \
 	{ cat $(1)/power.txt; python3 flow/hier_ir_flat.py report --run $(1) --power $(1)/power.tsv --cells $(2)/cells.txt \
 	  --instance $(GRADE_INSTANCE) --rails $(4) --supply $(GRADE_IR_FLAT_SUPPLY) --limits $(GRADE_IR_FLAT_LIMITS); } \
 	  > $(1)/report.txt; status=$$?; cat $(1)/report.txt; exit $$status
 
-grade-ir-flat: $(GRADE_IR_FLAT_LAYOUT)/flat.def $(GRADE_IR_FLAT_SCRIPTS)
-	@failed=; $(foreach workload,$(GRADE_IR_FLAT_WORKLOADS),echo "=== workload $(workload)"; \
+# $(call grade_ir_flat_calibrate_run,RUN,WORKLOAD,RESISTANCE): the top alone, the block at its own run's power
+# as one macro, against sign-off's run of the workload
+grade_ir_flat_calibrate_run = $(call grade_ir_flat_clean,$(1),VDD VSS); \
+	$(call grade_ir_flat_power,$(1),$(GRADE_IR_FLAT_TOP_LAYOUT),$(2),--block-as-macro); \
+	$(foreach rail,VDD VSS,( $(call grade_ir_flat_rail,$(1),$(GRADE_IR_FLAT_TOP_LAYOUT),$(rail),$(3),currents) ) &) wait; \
+	{ cat $(1)/power.txt; python3 flow/hier_ir_flat.py calibrate --run $(1) --signoff $(GRADE_IR_FLAT_SIGNOFF_$(2)) \
+	  --power $(1)/power.tsv --cells $(GRADE_IR_FLAT_TOP_LAYOUT)/cells.txt --instance $(GRADE_INSTANCE) \
+	  --supply $(GRADE_IR_FLAT_SUPPLY) --tolerance-mv $(GRADE_IR_FLAT_TOLERANCE_MV); } > $(1)/report.txt; \
+	status=$$?; cat $(1)/report.txt; exit $$status
+
+# The top alone must read sign-off's drop at its own cells, at both workloads, before the flat figures count.
+grade-ir-flat-calibrate: $(GRADE_IR_FLAT_TOP_LAYOUT)/flat.def $(GRADE_IR_FLAT_RESISTANCE) $(GRADE_IR_FLAT_SCRIPTS)
+	@failed=; $(foreach workload,$(GRADE_IR_FLAT_WORKLOADS),echo "=== calibration at workload $(workload)"; \
+	  ( $(call grade_ir_flat_calibrate_run,$(GRADE_IR_FLAT_DIR)/calibrate/$(workload),$(workload),$(GRADE_IR_FLAT_RESISTANCE)) ) \
+	  > /dev/null || failed="$$failed $(workload)"; \
+	  grep -v 'sign-off current file:' $(GRADE_IR_FLAT_DIR)/calibrate/$(workload)/report.txt;) \
+	[ -z "$$failed" ] || { echo "IR_FLAT_CALIBRATE FAIL:$$failed"; exit 1; }
+
+grade-ir-flat: $(GRADE_IR_FLAT_LAYOUT)/flat.def $(GRADE_IR_FLAT_TOP_LAYOUT)/flat.def $(GRADE_IR_FLAT_RESISTANCE) \
+		$(GRADE_IR_FLAT_SCRIPTS)
+	@failed=; $(MAKE) --no-print-directory grade-ir-flat-calibrate || failed=" calibration"; \
+	$(foreach workload,$(GRADE_IR_FLAT_WORKLOADS),echo "=== workload $(workload)"; \
 	  ( $(call grade_ir_flat_run,$(GRADE_IR_FLAT_DIR)/$(workload),$(GRADE_IR_FLAT_LAYOUT),$(workload),VDD VSS) ) \
 	  || failed="$$failed $(workload)";) \
-	{ cat $(GRADE_IR_FLAT_LAYOUT)/flat.txt; for workload in $(GRADE_IR_FLAT_WORKLOADS); do \
+	{ cat $(GRADE_IR_FLAT_RESISTANCE:.tsv=.txt) $(GRADE_IR_FLAT_LAYOUT)/flat.txt; \
+	  for workload in $(GRADE_IR_FLAT_WORKLOADS); do echo "=== calibration at workload $$workload"; \
+	    cat $(GRADE_IR_FLAT_DIR)/calibrate/$$workload/report.txt; done; \
+	  for workload in $(GRADE_IR_FLAT_WORKLOADS); do \
 	    echo "=== workload $$workload"; cat $(GRADE_IR_FLAT_DIR)/$$workload/report.txt; done; \
 	  if [ -n "$$failed" ]; then echo "IR_FLAT FAIL:$$failed"; else echo "IR_FLAT PASS"; fi; } \
 	  > $(GRADE_IR_FLAT_DIR)/report.txt; \
 	tail -1 $(GRADE_IR_FLAT_DIR)/report.txt; [ -z "$$failed" ]
 
 # The check must fail on the block's cells at ten times their power and on the top's M6-M7 vias over the block
-# left out, each on VDD at the pass workload and each for its own reason.
+# left out, each on VDD at the pass workload and each for its own reason. The calibration must fail on the
+# platform's wire values and the grid settings' M8 and M9, which put the top's VSS drop 0.9 mV under
+# sign-off's.
 GRADE_IR_FLAT_SELFTEST := $(GRADE_IR_FLAT_DIR)/selftest
 
-grade-ir-flat-selftest: $(GRADE_IR_FLAT_LAYOUT)/flat.def $(GRADE_IR_FLAT_SCRIPTS)
-	@mkdir -p $(GRADE_IR_FLAT_SELFTEST)/no_block_vias_layout
+grade-ir-flat-selftest: $(GRADE_IR_FLAT_LAYOUT)/flat.def $(GRADE_IR_FLAT_TOP_LAYOUT)/flat.def $(GRADE_IR_FLAT_RESISTANCE) \
+		$(GRADE_IR_FLAT_SCRIPTS)
+	@mkdir -p $(GRADE_IR_FLAT_SELFTEST)/no_block_vias_layout $(GRADE_IR_FLAT_SELFTEST)/platform_table
 	@( $(call grade_ir_flat_layout,$(GRADE_IR_FLAT_SELFTEST)/no_block_vias_layout,no_block_vias) ) > /dev/null \
 	  || { cat $(GRADE_IR_FLAT_SELFTEST)/no_block_vias_layout/flat.txt; \
 	       echo "the fault no_block_vias was not planted"; exit 1; }
@@ -436,3 +494,14 @@ grade-ir-flat-selftest: $(GRADE_IR_FLAT_LAYOUT)/flat.def $(GRADE_IR_FLAT_SCRIPTS
 	    echo "the flat drop failed on the fault $$fault, as it must"; \
 	  else echo "the flat drop did not fail on the fault $$fault for its reason"; cat $$run/report.txt; exit 1; fi; \
 	done
+	@table=$(GRADE_IR_FLAT_SELFTEST)/platform_table/resistance.tsv; run=$(GRADE_IR_FLAT_SELFTEST)/platform_table/pass; \
+	python3 flow/hier_ir_flat.py resistance --signoff-script $(GRADE_IR_FLAT_SIGNOFF_SCRIPTS) --out $$table \
+	  --fault platform_table > $$table.txt || { cat $$table.txt; echo "the fault platform_table was not planted"; exit 1; }; \
+	reason='^FAIL VSS cells of the top: own worst drop'; \
+	if ( $(call grade_ir_flat_calibrate_run,$$run,pass,$$table) ) > /dev/null; then \
+	  echo "the calibration passed with the fault platform_table"; exit 1; \
+	elif grep -q '^FAULT platform_table planted' $$table.txt && grep -q "$$reason" $$run/report.txt \
+	     && grep -q '^IR_FLAT_CALIBRATE FAIL' $$run/report.txt; then \
+	  grep -h '^FAULT' $$table.txt; grep -h "$$reason\|cells of the top: own" $$run/report.txt; \
+	  echo "the calibration failed on the fault platform_table, as it must"; \
+	else echo "the calibration did not fail on the fault platform_table for its reason"; cat $$run/report.txt; exit 1; fi
