@@ -34,12 +34,28 @@ name = "shift"
 sdc = ["constraints/lds_pass_shift.sdc"]
 
 # PORT BUDGETS
-# The top's part of each flat path, from the chip's budgets, the top's buffers and wires and 3 ps kept back.
-# pix_in_ready keeps nothing back: its tight path runs from the pixel inputs, whose budget keeps the 3 ps.
+# The top's part of each flat path, from the chip's budgets, the top's buffers and wires and 3 ps kept back
+# (constraints/lds_pass_func.sdc gives each figure's source). pix_in_ready keeps nothing back: its tight path
+# runs from the pixel inputs, whose budget keeps the 3 ps.
 [[timing.port]]
-name = "pix_in_ready"          # west
+name = "pix_in_ready"          # west, the port-to-port path's output
 modes = ["func"]
-output_ns = [0.0, 0.306]
+output_ns = [0.0, 0.3043]
+
+[[timing.port]]
+name = "pix_in_valid"          # west, the port-to-port path's inputs
+modes = ["func"]
+input_ns = [0.0, 0.3072]
+
+[[timing.port]]
+name = "pix_in_sof"
+modes = ["func"]
+input_ns = [0.0, 0.3072]
+
+[[timing.port]]
+name = "pix_in_frame*"
+modes = ["func"]
+input_ns = [0.0, 0.3072]
 
 [[timing.port]]
 name = "pix_in_*"              # west
@@ -56,7 +72,7 @@ output_ns = [0.0, 0.344]
 [[timing.port]]
 name = "pass_*"                # north, the sequencer
 modes = ["func"]
-input_ns = [0.0, 0.150]
+input_ns = [0.0, 0.125]
 output_ns = [0.0, 0.400]
 
 [[timing.port]]
@@ -76,11 +92,106 @@ modes = ["shift"]
 input_ns = [0.0, 2.0]
 output_ns = [0.0, 2.0]
 
-# The top's buffer in front of each input and a light load at each output, in both modes.
+# DRIVERS AND LOADS
+# The weakest cell that drives each group of ports in the top's final layout, and the heaviest load that the
+# top hangs on it (wire and pins outside the pass), read from the top's netlist and parasitics at SS. On an
+# input the load is the heaviest that the top gives the weakest driver. The "*" entry is the lightest of them,
+# so that every group tightens it.
 [[timing.port]]
 name = "*"
-driver = "BUFx4_ASAP7_75t_R"
-load_ff = 5.0
+driver = "BUFx6f_ASAP7_75t_SL"
+load_ff = 0.28
+
+[[timing.port]]
+name = "pix_in_valid"  # the port-to-port path's inputs
+driver = "BUFx6f_ASAP7_75t_SL"
+load_ff = 1.14
+
+[[timing.port]]
+name = "pix_in_sof"
+driver = "BUFx6f_ASAP7_75t_SL"
+load_ff = 1.14
+
+[[timing.port]]
+name = "pix_in_frame*"
+driver = "BUFx6f_ASAP7_75t_SL"
+load_ff = 1.14
+
+[[timing.port]]
+name = "pix_in_ready"
+load_ff = 2.14
+
+[[timing.port]]
+name = "pix_in_*"      # pixel data, eol and sub
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 1.51
+
+[[timing.port]]
+name = "pix_out_ready"
+driver = "BUFx2_ASAP7_75t_SL"
+load_ff = 1.18
+
+[[timing.port]]
+name = "pix_out_*"
+load_ff = 2.30
+
+[[timing.port]]
+name = "pass_sof_request" # sequencer outputs
+load_ff = 10.21
+
+[[timing.port]]
+name = "pass_sof_frame*"
+load_ff = 10.21
+
+[[timing.port]]
+name = "pass_done"
+load_ff = 10.21
+
+[[timing.port]]
+name = "pass_dropped"
+load_ff = 10.21
+
+[[timing.port]]
+name = "pass_format_error"
+load_ff = 10.21
+
+[[timing.port]]
+name = "pass_*"        # sequencer inputs
+driver = "INVx1_ASAP7_75t_R"
+load_ff = 4.11
+
+[[timing.port]]
+name = "field_rdata*"
+driver = "INVx1_ASAP7_75t_R"
+load_ff = 8.95
+
+[[timing.port]]
+name = "field_*"       # requests and addresses
+load_ff = 16.21
+
+[[timing.port]]
+name = "rst*"
+driver = "INVx1_ASAP7_75t_L"
+load_ff = 3.82
+
+[[timing.port]]
+name = "scan_en"
+driver = "BUFx4_ASAP7_75t_L"
+load_ff = 4.92
+
+[[timing.port]]
+name = "scan_in*"
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 0.51
+
+[[timing.port]]
+name = "scan_out*"
+load_ff = 15.67
+
+[[timing.port]]
+name = "clk"
+driver = "BUFx4_ASAP7_75t_L"
+load_ff = 0.28
 
 [timing]
 max_delay_ns = 0.714           # scan_en and the scan ports in the functional mode: one core_clk period

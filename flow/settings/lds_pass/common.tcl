@@ -23,8 +23,6 @@ set power_top_layers {M6}
 set outputs_from_reference 1
 
 # PATHS HELD BACK FROM REPAIR
-# The same-cycle sof term of pix_in_ready misses its budget by far in this RTL. Placement repairs it with the
-# rest. From the tree on, where repair goes by this one unreachable end and would leave every other path
-# unrepaired behind it, its cells are kept as placement left them while the rest is repaired.
-set held_paths  {{{pix_in_valid pix_in_sof pix_in_frame*} pix_in_ready}}
-set held_stages {cts route}
+# None: with its output budget counted as sign-off counts it, the same-cycle sof term of pix_in_ready is
+# repaired with every other path.
+set held_paths  {}
