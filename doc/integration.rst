@@ -310,7 +310,9 @@ four lanes"), so these three inputs have a path to the output `pix_in_ready`:
 - The path is a 2-bit compare and an AND-OR gate inside the pass, and the
   top's buffers at the two pins. With 285 ps for the reader on each side and
   21 ps of uncertainty, it has 714 - 285 - 285 - 21 = 123 ps inside the block
-  at SS, of which the pass takes 85 ps.
+  at SS. The top's buffers and wires take about 21 ps in and 19.3 ps out, 3 ps
+  are kept back, and the pass takes 79.8 ps (specification, "Floorplan of the
+  240 Hz grade").
 - The reader must never drive `pix_in_valid`, `pix_in_sof`, `pix_in_frame` or
   `pix_in_data` from `pix_in_ready` in the same cycle. A reader that did so
   would close a loop through the block.

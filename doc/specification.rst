@@ -63,8 +63,11 @@ grade" gives them. The released part's RTL builds the same netlists as release
 1.0 (run record "Released part unchanged by the grade").
 
 At the grade's closure three changes of its RTL bring the pixel stream to the
-interface ("Pixel stream" and "Pixel input at four lanes"). Each is built only
-at four lanes, so the released part still builds the netlists of release 1.0:
+interface ("Pixel stream" and "Pixel input at four lanes"), where the review of
+its first full pass found it short (findings H1 to H3 of the design review).
+They came in with commit 8832d27, the last change of the grade's RTL. Each is
+built only at four lanes, so the released part still builds the netlists of
+release 1.0:
 
 - The sequencer compensates a pixel frame with the field in the banks when
   the sof has that field's index and no tap frame of that index is in flight,
@@ -489,6 +492,32 @@ The root buffer of `core_clk` stands under the pass, and the trunk runs over
 it on M7 to the branch at the die centre. The pass's clock pin is fed from the
 root through a chain of buffers, so that it arrives at the top's port-register
 mean less the pass's own insertion (204 ps at SS).
+
+At the grade's top `fabric_clk` enters at the south-east (x 298.6 um), about
+320 um from its registers under the AHB pins. A root buffer at the pin drives
+BUFx16f repeaters north along the east side, past the east ends of the pass
+and the bank row, and then west to a branch buffer at the median of the 402
+fabric registers, with no step longer than 110 um. The tree builder builds
+only the leaves below the branch. The three flip-flops of the fabric reset
+synchronizer stand by their reset pin on the south edge, so they are fed from
+a second buffer beside the root, with delay buffers that bring them to the
+branch's arrival at SS, and their clock does not run north and back. The skew
+between any two fabric registers must be at most 30 ps in the functional
+mode, and every tree pin keeps the 60 ps slew limit at TT. The released part
+keeps the tree builder's own tree for `fabric_clk`.
+
+The pass is timed with the top's real boundary: for each group of its ports
+the weakest cell that drives it and the heaviest load that the top hangs on
+it, read from the top's final netlist and parasitics at SS (a BUFx6f SLVT
+buffer and 1.14 fF at the inputs of the port-to-port path, 2.14 fF at
+`pix_in_ready`). The port-to-port path has 714 - 285 - 285 - 21 = 123 ps flat
+at SS. On the top's final layout the top's buffers and wires take 20.7 to
+21.8 ps from the four input pins to the pass (20.9 ps from `pix_in_frame[1]`)
+and 19.3 ps from the pass to the `pix_in_ready` pin. We keep 3 ps back once,
+in the input budgets, so the pass takes 123 - 20.9 - 19.3 - 3 = 79.8 ps from
+`pix_in_frame[1]`. The sequencer's controls reach the pass's pins at most
+146.5 ps after the mean register clock, and their budget of 125 ps with the
+weakest driver timed in the pass keeps more than 3 ps back.
 
 Clock tree
 ----------
