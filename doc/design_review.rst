@@ -281,9 +281,8 @@ plan, and the table gives how the design takes it up.
        latency 23); grade bench test=latency_complete and
        test=latency_unity_cut (latency 23); test=sof_cut, which found the
        flag open again in the cycle after a take (fixed, run record "RTL
-       freeze of the 240 Hz grade"); test=latency_restart (latency 23)
-       fails on the outcome of a same-index sof, a listed miss of both
-       grades
+       freeze of the 240 Hz grade"); test=latency_restart (latency 23),
+       which found the outcome of a same-index sof wrong (finding H1)
    * - G2
      - serious
      - An IR split of 1.9% for the top and 0.5% for the pass leaves the pass
@@ -303,9 +302,8 @@ plan, and the table gives how the design takes it up.
        ready held high within a frame, the lanes fill and only the two-entry
        input buffer is free, so 38 beats are lost.
      - `pix_in_ready` is a registered space term ANDed with the sof term.
-     - grade bench test=stall_edges and test=stall_random (every beat exactly
-       once); test=stall_long, which holds the design to an earlier, wrong
-       sentence of the interface, fails as a listed miss
+     - grade bench test=stall_edges, test=stall_long and test=stall_random
+       (every beat exactly once, beats on two edges at most; finding H2)
    * - G4
      - moderate
      - The outline estimate counted the SRAMs' area as cell area and the
@@ -328,8 +326,99 @@ plan, and the table gives how the design takes it up.
      - minor
      - A pixel sof k offered a few cycles after tap sof k was taken is still
        decided from the state before that tap frame, and passes at unity.
-     - The interface gives the window and its outcome: up to one cycle after
-       the tap sof's transfer the pixel frame passes at unity, from two
-       cycles on it waits for that tap frame's field.
-     - grade bench test=sof_window_edges; test=sof_window, written to an
-       earlier, wrong window of the interface, fails as a listed miss
+     - The interface gives the window and its outcome: a pixel sof offered a
+       cycle or more before the tap sof's transfer passes at unity, and from
+       the cycle of the transfer on it waits for that tap frame's field
+       (finding H3).
+     - grade bench test=sof_window and test=sof_window_edges
+
+Review of the grade's first full pass
+-------------------------------------
+
+The grade's first full pass and its RTL freeze were reviewed in the same way.
+Each finding is fixed at its cause, and the table gives the run that covers
+it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 8 34 34 18
+
+   * - id
+     - severity
+     - failing case
+     - fix
+     - covered by
+   * - H1
+     - serious
+     - A pixel sof with the index of a frame whose pass has run, cut short or
+       complete, passes at unity gain while `STATE` shows that frame's field
+       in the banks. The interface's table of outcomes gives compensated, and
+       the lasers still run at that frame's dimmed zone powers.
+     - At four lanes the sequencer grants such a sof compensated with the
+       banked field and the settings it was built with, and holds a field
+       build until that pass ends. The released part keeps its behaviour as
+       an erratum of release 1.0, since its netlists stay as released.
+     - grade bench test=latency_restart; the locked bench expects unity in
+       no such case; run record "Closure of the 240 Hz grade"
+   * - H2
+     - serious
+     - With the lanes full, a stall takes a beat on its third edge, where the
+       interface said before the grade bench that the registered term of
+       `pix_in_ready` falls within two cycles of `pix_out_ready` falling.
+     - The earlier statement is restored. The pixel output registers a stall
+       flag, and the pixel input clears the registered term in the cycle
+       after it. No latency, throughput or port-to-port timing is spent.
+     - grade bench test=stall_long and test=stall_edges (now held to two
+       edges)
+   * - H3
+     - serious
+     - A pixel sof offered 0 or 1 cycles after the transfer of tap sof k
+       passes at unity, where the interface said that one offered in the
+       same cycle or later waits for that tap frame's field.
+     - The earlier statement is restored. The sequencer counts a tap sof as
+       in flight from its slot request, two cycles before the slot shows it.
+     - grade bench test=sof_window and test=sof_window_edges (now waiting
+       from 0 cycles)
+   * - H4
+     - serious
+     - The pass misses its share of the port-to-port path by 0.6 ps, timed
+       with a BUFx4 RVT driver and 5 fF on every port, while the top drives
+       the path with a BUFx6f SLVT buffer and loads it with about 2.2 fF.
+     - The pass's constraints and sign-off table take the top's weakest
+       driver and heaviest load for each port group, from the top's final
+       layout, and the split of the 123 ps is derived again from the flat
+       path with 3 ps kept back once. The path is repaired with the rest in
+       the pass.
+     - slack checks of both levels; make grade-timing
+   * - H5
+     - serious
+     - The flat timing check and the routed-layout gate read the
+       port-to-port path at about -37 to -41 ps, because the flow's timer
+       takes the reference register's clock early at an output budget,
+       where sign-off reads it on the side of the check at both ends.
+     - Output budgets with a reference pin are set again as plain delays
+       from the reference's arrival on the check's side, in the final
+       timing, the gate, the flat check and the grade's repair stages. On
+       the frozen layouts the path reads -0.6 ps in the pass and +3.1 ps
+       flat, as at sign-off. The flat check still fails on its planted
+       fault, and the gate gains a fault of its own.
+     - make grade-timing and its self-test; check-route at both levels
+   * - H6
+     - serious
+     - The flat drop analysis took an M9 resistance 11% (and M8 16%) below
+       sign-off's and a feed of its own, so it could be kinder than
+       sign-off.
+     - It takes sign-off's table of layer and via resistances and its 4 um
+       feed squares, and a calibration on the top alone with the pass's
+       current where sign-off puts it must meet sign-off at the top's cells
+       within 0.5 mV (0.00 mV at both workloads). The IR sum's row is a
+       'tool:' row.
+     - make grade-ir-flat, its calibration and self-test
+   * - H7
+     - minor
+     - fabric_clk (402 sinks) has the tree builder's own tree, which at the
+       grade's top runs the reset synchronizer's clock north and back.
+     - A designed trunk from the south pin to a branch at the fabric
+       registers, the reset synchronizer fed beside the root, and a fabric
+       skew check in the clock report. The released part keeps its own.
+     - make clock-report LEVEL=capricorn_lds_240 and its self-test
