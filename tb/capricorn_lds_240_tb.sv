@@ -867,10 +867,10 @@ module capricorn_lds_240_tb;
     return cfg_words[position][0] * cfg_words[position][1] / 2;
   endfunction
 
-  task automatic queue_tap(input int position, input longint start_edge = 0);
+  task automatic queue_tap(input int position, input longint start_edge = 0, input int index = -1);
     tap_job_t job;
     job.position = position;
-    job.index = position % 4;
+    job.index = index < 0 ? position % 4 : index;
     job.beats = frame_beats(position);
     job.start_edge = start_edge;
     tap_queue.push_back(job);
@@ -1113,9 +1113,12 @@ module capricorn_lds_240_tb;
 
   // Stalls longer than the lanes with the first sof inside them, mid-line,
   // over a cutting unity sof at the port, and over a compensated sof that
-  // follows a complete frame.
+  // follows a complete frame. Then frame 1 is shown again and stalled while
+  // the next tap frame is solved and sent, and that frame's field build must
+  // wait for the end of the pass.
   task automatic run_stall_long();
-    watchdog_edges = 120000;
+    logic [31:0] state;
+    watchdog_edges = 200000;
     stall_rule_armed = 1;
     load_case("stall_long", 3);
     write_config(0);
@@ -1139,9 +1142,30 @@ module capricorn_lds_240_tb;
     core_wait(5);
     stall_output(100);
     wait_all();
-    check_passes(3);
+
+    // field build behind a pass shown again
+    queue_tap(2, 0, 3);
+    queue_pass(3, 2, 1, 1, 1);
+    wait_pass_beats(3, 300);
+    if (!tap_busy)
+      fail("tap frame 2 already collected when pass 3 stalls, so its build may not meet the pass");
+    stall_start = edge_number + 2;
+    stall_length = int'(watchdog_edges);
+    $display("output stall from edge %0d: pass 3 at beat %0d in, until the link set of tap frame 2 has left",
+             stall_start, pixel_beat);
+    while (tap_busy || tap_queue.size() > 0 || laser_active || laser_queue.size() > 0) next_cycle();
+    fabric_wait(STATE_AGE + 4);
+    reg_read(ADDR_STATE, state);
+    if (!(state[8] === 1'b1 && state[7:6] === 2'd1))
+      fail($sformatf("STATE %h while pass 3 of index 1 waits: the field of index 1 must stay in the banks, the build of tap frame 2 waits for the pass to end",
+                     state));
+    stall_length = int'(edge_number + 1 - stall_start);
+    wait_all();
+    wait_field(3);
+
+    check_passes(4);
     check_events(0, 1, 0, 0);
-    for (int p = 0; p < 3; p++)
+    for (int p = 0; p < 4; p++)
       report_pass(p, "stalled");
   endtask
 
