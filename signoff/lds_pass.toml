@@ -95,13 +95,8 @@ output_ns = [0.0, 2.0]
 # DRIVERS AND LOADS
 # The weakest cell that drives each group of ports in the top's final layout, and the heaviest load that the
 # top hangs on it (wire and pins outside the pass), read from the top's netlist and parasitics at SS. On an
-# input the load is the heaviest that the top gives the weakest driver. The "*" entry is the lightest of them,
-# so that every group tightens it.
-[[timing.port]]
-name = "*"
-driver = "BUFx6f_ASAP7_75t_SL"
-load_ff = 0.28
-
+# input the load is the heaviest that the top gives the weakest driver. The first entry that matches a port
+# binds, so the groups come before the "*" entry, which is the lightest of them.
 [[timing.port]]
 name = "pix_in_valid"  # the port-to-port path's inputs
 driver = "BUFx6f_ASAP7_75t_SL"
@@ -191,6 +186,11 @@ load_ff = 15.67
 [[timing.port]]
 name = "clk"
 driver = "BUFx4_ASAP7_75t_L"
+load_ff = 0.28
+
+[[timing.port]]
+name = "*"
+driver = "BUFx6f_ASAP7_75t_SL"
 load_ff = 0.28
 
 [timing]
