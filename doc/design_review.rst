@@ -358,8 +358,9 @@ it.
        banked field and the settings it was built with, and holds a field
        build until that pass ends. The released part keeps its behaviour as
        an erratum of release 1.0, since its netlists stay as released.
-     - grade bench test=latency_restart; the locked bench expects unity in
-       no such case; run record "Closure of the 240 Hz grade"
+     - grade bench test=latency_restart, and test=stall_long for the held
+       field build; the locked bench expects unity in no such case; run
+       record "Closure of the 240 Hz grade"
    * - H2
      - serious
      - With the lanes full, a stall takes a beat on its third edge, where the
