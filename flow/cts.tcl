@@ -150,9 +150,9 @@ if {$clock_trunk} {
 # FABRIC TRUNK
 # A level that names fabric_trunk gives that clock a trunk of its own. A root buffer at the pin drives repeaters
 # north along the pin's column and then west to a branch buffer at the median of the clock's registers, from
-# which the tree is built. Registers farther than fabric_reach from the branch are fed from a second buffer
-# beside the root, so that their clock does not run north and back. The released part has no such setting and
-# keeps the builder's own tree, so that its netlists stay as released.
+# which the tree is built. Registers farther than fabric_reach from the branch and nearer the root are fed from
+# a second buffer beside the root, so that their clock does not run north and back. The released part has no
+# such setting and keeps the builder's own tree, so that its netlists stay as released.
 if {[info exists fabric_trunk]} {
     set fabric_net [[$block findBTerm $fabric_trunk] getNet]
     set fabric_sinks [lmap iterm [$fabric_net getITerms] { if {[$iterm isInputSignal]} { set iterm } else continue }]
@@ -161,21 +161,27 @@ if {[info exists fabric_trunk]} {
     set branch_x [expr {[lindex $xs [expr {[llength $xs] / 2}]] / double($dbu)}]
     set branch_y [expr {[lindex $ys [expr {[llength $ys] / 2}]] / double($dbu)}]
 
+    set pin_box [[lindex [[$block findBTerm $fabric_trunk] getBPins] 0] getBBox]
+    set pin_x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2.0 / $dbu}]
+    set fabric_root_y [expr {[[$block getCoreArea] yMin] / double($dbu) + 4 * $row_height}]
+
+    # Only a register nearer the root than the branch hangs off the root. One beyond the reach on the far side
+    # of the branch stays on the branch's tree, which the builder balances.
     set near_pins {}
     set far_pins {}
     foreach iterm $fabric_sinks {
         lassign [$iterm getAvgXY] ok x y
+        set x [expr {$x / double($dbu)}]
+        set y [expr {$y / double($dbu)}]
         set pin [sta::find_pin "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
-        if {abs($x / double($dbu) - $branch_x) + abs($y / double($dbu) - $branch_y) > $fabric_reach} {
+        set to_branch [expr {abs($x - $branch_x) + abs($y - $branch_y)}]
+        set to_root [expr {abs($x - $pin_x) + abs($y - $fabric_root_y)}]
+        if {$to_branch > $fabric_reach && $to_root < $to_branch} {
             lappend far_pins $pin
         } else {
             lappend near_pins $pin
         }
     }
-
-    set pin_box [[lindex [[$block findBTerm $fabric_trunk] getBPins] 0] getBBox]
-    set pin_x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2.0 / $dbu}]
-    set fabric_root_y [expr {[[$block getCoreArea] yMin] / double($dbu) + 4 * $row_height}]
     set fabric_root [insert_buffer -buffer_cell $fabric_buffer -net [get_nets [$fabric_net getName]] \
         -location [list $pin_x $fabric_root_y] -buffer_name ${fabric_trunk}_root -net_name ${fabric_trunk}_trunk]
     set fabric_root [$block findInst [get_full_name $fabric_root]]
@@ -234,6 +240,87 @@ set tree_reach   70            ;# um between tree cells at most, which keeps the
 clock_tree_bounded $tree_skew $tree_slew -buf_list $tree_buffers -root_buf $root_buffer \
     -distance_between_buffers $tree_reach
 report_cts
+
+# LONG INNER NETS
+# A level that sets tree_split_reach splits every inner net of the tree (one whose loads are all buffers,
+# driven by a buffer that a buffer drives) where a load's slew at the slow corner exceeds tree_split_slew or
+# that drives more than tree_split_fanout buffers. A copy of the driver on the same input net, halfway to the
+# loads of one side beyond tree_split_reach, drives them, so they keep their depth. At the grade's top the
+# builder left a net of 13 leaf buffers across 95 um, whose far leaves read 68 ps at TT against the 60 ps of
+# every tree pin while the placement estimate gave them less than 55 ps.
+if {[info exists tree_split_reach]} {
+    estimate_parasitics -placement
+    set split_nets {}
+    foreach clock_net [$block getNets] {
+        if {[$clock_net getSigType] ne "CLOCK" && ![string match clknet_* [$clock_net getName]]} continue
+        if {[$clock_net isDoNotTouch]} continue
+        set from [driver $clock_net]
+        if {$from eq ""} continue
+        set source [$from getInst]
+        if {![string match BUF* [[$source getMaster] getName]] || [$source isDoNotTouch]} continue
+        set loads [lmap iterm [$clock_net getITerms] { if {[$iterm isInputSignal]} { set iterm } else continue }]
+        if {![llength $loads]} continue
+        if {[llength [lsearch -all -inline -not -glob [lmap iterm $loads { [[$iterm getInst] getMaster] getName }] BUF*]]} continue
+        set feed [driver [[$source findITerm A] getNet]]
+        if {$feed eq "" || ![string match BUF* [[[$feed getInst] getMaster] getName]]} continue
+        set slew 0.0
+        foreach iterm $loads {
+            set pin [sta::find_pin "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+            set slew [expr {max($slew, [get_property $pin slew_max])}]
+        }
+        if {$slew <= $tree_split_slew && [llength $loads] <= $tree_split_fanout} continue
+        puts [format "CTS %s: slew %.1f ps at its %d loads (limits %.1f ps, %d loads)" [$clock_net getName] $slew \
+            [llength $loads] $tree_split_slew $tree_split_fanout]
+        lappend split_nets [list $clock_net $from $source $loads]
+    }
+
+    set split_count 0
+    foreach entry $split_nets {
+        lassign $entry clock_net from source loads
+        lassign [$from getAvgXY] ok driver_x driver_y
+        set sides {}
+        foreach iterm $loads {
+            lassign [$iterm getAvgXY] ok x y
+            set dx [expr {$x - $driver_x}]
+            set dy [expr {$y - $driver_y}]
+            if {(abs($dx) + abs($dy)) / double($dbu) <= $tree_split_reach} continue
+            if {abs($dx) >= abs($dy)} {
+                set side [expr {$dx < 0 ? "west" : "east"}]
+            } else {
+                set side [expr {$dy < 0 ? "south" : "north"}]
+            }
+            dict lappend sides $side $iterm
+        }
+        dict for {side group} $sides {
+            set sum_x 0.0
+            set sum_y 0.0
+            foreach iterm $group {
+                lassign [$iterm getAvgXY] ok x y
+                set sum_x [expr {$sum_x + $x}]
+                set sum_y [expr {$sum_y + $y}]
+            }
+            set copy_x [expr {int(($driver_x + $sum_x / [llength $group]) / 2)}]
+            set copy_y [expr {int(($driver_y + $sum_y / [llength $group]) / 2)}]
+            set copy [odb::dbInst_create $block [$source getMaster] "[$source getName]_$side"]
+            set copy_net [odb::dbNet_create $block "[$clock_net getName]_$side"]
+            $copy_net setSigType CLOCK
+            [$copy findITerm A] connect [[$source findITerm A] getNet]
+            [$copy findITerm Y] connect $copy_net
+            foreach iterm $group {
+                $iterm disconnect
+                $iterm connect $copy_net
+            }
+            $copy setLocation $copy_x $copy_y
+            $copy setPlacementStatus PLACED
+            incr split_count
+            puts [format "CTS %s: %d far loads of %s on its %s side, from a copy of its driver at (%.1f, %.1f)" \
+                [$copy getName] [llength $group] [$clock_net getName] $side [expr {$copy_x / double($dbu)}] \
+                [expr {$copy_y / double($dbu)}]]
+        }
+    }
+    if {$split_count} { detailed_placement }
+    puts "CTS $split_count long inner nets of the tree split"
+}
 
 # FABRIC BALANCE
 # The far registers' clock takes the short way along the south edge and comes early. Buffers go in behind the

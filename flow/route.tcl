@@ -124,7 +124,7 @@ puts "ROUTE [timing_line {detailed route}]"
 
 # REPAIR ON EXTRACTED WIRES
 set routed_hold_margin 5
-if {[sta::worst_slack -max] < 0 || [sta::worst_slack -min] < 0} {
+if {[sta::worst_slack -max] < 0 || [sta::worst_slack -min] < $routed_hold_trigger} {
     hold_back_paths route
     routed_timing_repair -hold_margin $routed_hold_margin -extract_args $extract_args -route_args $route_args
     restore_paths route

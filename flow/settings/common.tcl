@@ -102,6 +102,10 @@ proc find_macros {kind} {
 # The released part keeps the reading that built release 1.0.
 set outputs_from_reference 0
 
+# REPAIR ON EXTRACTED WIRES
+# Routing repairs again once the extracted hold slack falls below this (ps).
+set routed_hold_trigger 0.0
+
 # PATHS HELD BACK FROM REPAIR
 # A level can name paths, each as a list of start and end ports, that repair cannot close, so that they do not
 # hold up the repair of the rest in the stages named. Their cells and nets are kept as they are while the rest

@@ -14,6 +14,11 @@ lappend slow_libs $flow_dir/pass/lds_pass_SS_func.lib
 # OUTPUT BUDGETS IN REPAIR
 set outputs_from_reference 1
 
+# REPAIR ON EXTRACTED WIRES
+# The final extraction reads hold up to 3 ps below the router's own, and a fabric scan input at FF came out
+# at -2.7 ps from +0.2 ps, so the top repairs again below the repair's own margin.
+set routed_hold_trigger 5.0
+
 # PATHS HELD BACK FROM REPAIR
 # The one port-to-port path runs through the pass's own select, which the top's repair cannot shorten.
 set held_paths {{{pix_in_valid pix_in_sof pix_in_frame*} pix_in_ready}}

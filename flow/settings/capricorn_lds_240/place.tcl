@@ -13,9 +13,17 @@ set fabric_trunk        fabric_clk
 set fabric_buffer       BUFx16f_ASAP7_75t_SL
 set fabric_far_buffer   BUFx8_ASAP7_75t_SL
 set fabric_segment      110.0   ;# um between trunk buffers at most
-set fabric_reach        70.0    ;# um from the branch, beyond which a register hangs off the root
+set fabric_reach        70.0    ;# um from the branch, beyond which a register nearer the root hangs off it
 set fabric_chain_buffer BUFx4_ASAP7_75t_L
 set fabric_chain_limit  8
+
+# An inner net of the tree whose loads see more than 55 ps at the slow corner after the builder, or that drives
+# more than eight buffers, has its loads beyond 35 um, half the builder's reach, driven from a copy of its
+# driver. The builder left a net of 13 leaf buffers over the bank row, which the placement estimate put under
+# 55 ps and which read 68 ps at TT after routing.
+set tree_split_reach   35.0
+set tree_split_slew    55.0
+set tree_split_fanout  8
 
 # REPORTS
 set report_ports {pix_in_valid pix_in_sof scan_en core_rst_n fabric_rst_n}
