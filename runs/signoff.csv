@@ -21,3 +21,46 @@ capricorn_lds,setup_slack_ns,0.004222
 capricorn_lds,synth_cells,113058
 capricorn_lds,timed_endpoints,147501
 capricorn_lds,wire_length_um,1.05126e+06
+capricorn_lds_240,bench_cycles,137746
+capricorn_lds_240,bench_pass_end_ns,86376
+capricorn_lds_240,bench_pass_start_ns,64441
+capricorn_lds_240,bench_pixel_latency,23
+capricorn_lds_240,bench_pixels_per_kcycle,4000
+capricorn_lds_240,bench_solve_cycles,49180
+capricorn_lds_240,bench_solve_end_ns,62347
+capricorn_lds_240,bench_solve_start_ns,27231
+capricorn_lds_240,cell_area_um2,16443
+capricorn_lds_240,core_area_um2,66654.4
+capricorn_lds_240,die_area_um2,68936.3
+capricorn_lds_240,die_aspect,1.39951
+capricorn_lds_240,excepted_endpoints,44202
+capricorn_lds_240,exceptions,19
+capricorn_lds_240,hold_slack_ns,0.006628
+capricorn_lds_240,max_delays_ns,0.714
+capricorn_lds_240,period_ns,0.714
+capricorn_lds_240,power_mw,119.491
+capricorn_lds_240,setup_slack_ns,0.007228
+capricorn_lds_240,synth_cells,89858
+capricorn_lds_240,timed_endpoints,115719
+capricorn_lds_240,wire_length_um,932266
+lds_pass,bench_cycles,137746
+lds_pass,bench_pass_end_ns,86376
+lds_pass,bench_pass_start_ns,64441
+lds_pass,bench_pixel_latency,23
+lds_pass,bench_pixels_per_kcycle,4000
+lds_pass,bench_solve_cycles,49180
+lds_pass,bench_solve_end_ns,62347
+lds_pass,bench_solve_start_ns,27231
+lds_pass,cell_area_um2,7395.06
+lds_pass,core_area_um2,9966.01
+lds_pass,die_area_um2,10659.8
+lds_pass,excepted_endpoints,20064
+lds_pass,exceptions,7
+lds_pass,hold_slack_ns,0.009708
+lds_pass,max_delays_ns,0.714
+lds_pass,period_ns,0.714
+lds_pass,power_mw,27.8349
+lds_pass,setup_slack_ns,0.004095
+lds_pass,synth_cells,39291
+lds_pass,timed_endpoints,50598
+lds_pass,wire_length_um,262245
