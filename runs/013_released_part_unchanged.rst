@@ -27,6 +27,16 @@ b46921d    the grade's frozen RTL (pass scan inputs     1_synth.v, 8_final.v, 8_
            pixel input's open flag at four lanes) and   byte-equal to the release build's, and the bump
            every script as above; built in the working  file equal to the committed one
            checkout into an empty folder
+c7ee56e    the grade's RTL after its closure (commit    1_synth.v, 8_final.v, 8_final.def and 8_final.gds
+           8832d27, findings H1 to H3 at four lanes     byte-equal to the release build's
+           only), the port budgets counted as sign-off
+           counts them, the fabric trunk, both set by
+           level; built in a new clone into an empty
+           folder
+c986122    as c7ee56e, with the top's clock-tree and    1_synth.v, 8_final.v and 8_final.gds
+           routing repair settings of the grade's       byte-equal to the release build's
+           closure; built in a new clone into an
+           empty folder
 =========  ===========================================  =================================================
 
 The netlists' checksums (MD5) are cc9f4ea1f4e0c413aaefb263026eb62a for

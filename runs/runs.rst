@@ -42,6 +42,10 @@ run  what                            stage reached  WNS (ps)     TNS (ns)  hold 
      signoff-240 from a new                         pass                                           0 deck     16,081 top
      checkout, flat drop                            +3.1 (SO)    0.0       +9.2 (SO)
                                                     top
+018  240 Hz grade closure: trial     GDS, sign-off  +4.1 (SO)    0.0       +9.7 (SO)     0         0 router,  7,395 pass
+     of c7ee56e, then make                          pass                                           0 deck     16,443 top
+     signoff-240 --record at                        +7.2 (SO)    0.0       +6.6 (SO)
+     c986122                                        top
 ===  ==============================  =============  ===========  ========  ============  ========  =========  ==========
 
 WNS and hold are the flow's own, extracted after detailed routing, except
@@ -56,11 +60,13 @@ signoff and the record", "Pixel port and the latency bound", "Rebuild from two
 checkouts", "Flow timing against sign-off", "Hold buffers at their causes",
 "Closure", "Release 1.0", "Trial synthesis of the 240 Hz grade", "Released
 part unchanged by the grade", "First placement of the 240 Hz grade", "First
-full pass of the 240 Hz grade", "RTL freeze of the 240 Hz grade" and "Clean
-build of the 240 Hz grade". Rows 012 to 017 are the 240 Hz grade's, with the
+full pass of the 240 Hz grade", "RTL freeze of the 240 Hz grade", "Clean
+build of the 240 Hz grade" and "Closure of the 240 Hz grade". Rows 012 to 018
+are the 240 Hz grade's, with the
 figures of each level marked; the areas of row 012 are synthesis's.
 
 signoff.csv holds the main figures of the whole sign-off run, for the record
 check to compare later runs with. It is generated: `make signoff
-SIGNOFF_ARGS=--record` writes it (the sign-off command's --record), and it is
-not edited by hand.
+SIGNOFF_ARGS=--record` writes it (the sign-off command's --record), and so
+does `make signoff-240 SIGNOFF_ARGS=--record` for both levels of the 240 Hz
+grade. It is not edited by hand.
