@@ -241,6 +241,65 @@ clock_tree_bounded $tree_skew $tree_slew -buf_list $tree_buffers -root_buf $root
     -distance_between_buffers $tree_reach
 report_cts
 
+# LEAVES ACROSS A BLOCK
+# The builder clusters registers by distance alone and does not see a hardened block between them. A level that
+# sets tree_split_blocks looks at every net of the tree whose loads lie both south and north of one of the
+# blocks named in block_clocks, within its width: the loads on the far side of the block from the driver are
+# driven from a copy of the driver on the same input net, placed beside the driver, so that the net over the
+# block carries those loads alone and the driver's own net no longer reaches over it. At the grade's top a
+# leaf net joined three registers of the strip south of the pass with 23 above it and read 62.8 ps at TT at
+# its far pins against the 60 ps of every clock pin. A first version placed the copy among the far loads: its
+# input net then ran over the pass instead, was split again and read 64.1 ps. This runs before the long inner
+# nets are split, so that an input net that the copies load is judged with them.
+if {[info exists tree_split_blocks] && $tree_split_blocks && [info exists block_clocks]} {
+    set across_count 0
+    foreach name [dict keys $block_clocks] {
+        set box [[$block findInst $name] getBBox]
+        set across {}
+        foreach clock_net [$block getNets] {
+            if {[$clock_net getSigType] ne "CLOCK" && ![string match clknet_* [$clock_net getName]]} continue
+            if {[$clock_net isDoNotTouch]} continue
+            set from [driver $clock_net]
+            if {$from eq ""} continue
+            set source [$from getInst]
+            if {![string match BUF* [[$source getMaster] getName]] || [$source isDoNotTouch]} continue
+            lassign [$from getAvgXY] ok driver_x driver_y
+            set south {}
+            set north {}
+            foreach iterm [$clock_net getITerms] {
+                if {![$iterm isInputSignal]} continue
+                lassign [$iterm getAvgXY] ok x y
+                if {$x < [$box xMin] || $x > [$box xMax]} continue
+                if {$y < [$box yMin]} { lappend south $iterm } elseif {$y > [$box yMax]} { lappend north $iterm }
+            }
+            if {![llength $south] || ![llength $north]} continue
+            set far [expr {$driver_y > ([$box yMin] + [$box yMax]) / 2 ? "south" : "north"}]
+            lappend across [list $clock_net $source $far [set $far]]
+        }
+        foreach entry $across {
+            lassign $entry clock_net source side group
+            lassign [$source getLocation] copy_x copy_y
+            set copy [odb::dbInst_create $block [$source getMaster] "[$source getName]_$side"]
+            set copy_net [odb::dbNet_create $block "[$clock_net getName]_$side"]
+            $copy_net setSigType CLOCK
+            [$copy findITerm A] connect [[$source findITerm A] getNet]
+            [$copy findITerm Y] connect $copy_net
+            foreach iterm $group {
+                $iterm disconnect
+                $iterm connect $copy_net
+            }
+            $copy setLocation $copy_x $copy_y
+            $copy setPlacementStatus PLACED
+            incr across_count
+            puts [format "CTS %s: %d loads of %s %s of %s, from a copy of its driver beside it at (%.1f, %.1f)" \
+                [$copy getName] [llength $group] [$clock_net getName] $side $name \
+                [expr {$copy_x / double($dbu)}] [expr {$copy_y / double($dbu)}]]
+        }
+    }
+    if {$across_count} { detailed_placement }
+    puts "CTS $across_count nets of the tree across a block split"
+}
+
 # LONG INNER NETS
 # A level that sets tree_split_reach splits every inner net of the tree (one whose loads are all buffers,
 # driven by a buffer that a buffer drives) where a load's slew at the slow corner exceeds tree_split_slew or

@@ -123,8 +123,17 @@ if {$outputs_from_reference} {
 puts "ROUTE [timing_line {detailed route}]"
 
 # REPAIR ON EXTRACTED WIRES
+# A level that sets routed_limits_trigger repairs there also when a slew or load limit is broken on the extracted
+# wires, which the repair before detailed routing judged on estimates. At the grade's top two single-load nets
+# of 84 um from RVT drivers read 329 and 320 ps at SS against 320 after routing, with timing met.
 set routed_hold_margin 5
-if {[sta::worst_slack -max] < 0 || [sta::worst_slack -min] < $routed_hold_trigger} {
+if {![info exists routed_limits_trigger]} { set routed_limits_trigger 0 }
+set routed_limits 0
+if {$routed_limits_trigger} {
+    set routed_limits [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}]
+    puts "ROUTE $routed_limits slew or load limits broken after detailed route"
+}
+if {[sta::worst_slack -max] < 0 || [sta::worst_slack -min] < $routed_hold_trigger || $routed_limits} {
     hold_back_paths route
     routed_timing_repair -hold_margin $routed_hold_margin -extract_args $extract_args -route_args $route_args
     restore_paths route

@@ -24,6 +24,9 @@ set fabric_chain_limit  8
 set tree_split_reach   35.0
 set tree_split_slew    55.0
 set tree_split_fanout  8
+# A net of the tree with loads both south and north of the pass drives those on the far side from a copy of its
+# driver (flow/cts.tcl, LEAVES ACROSS A BLOCK).
+set tree_split_blocks  1
 
 # REPORTS
 set report_ports {pix_in_valid pix_in_sof scan_en core_rst_n fabric_rst_n}
@@ -32,6 +35,8 @@ set report_ports {pix_in_valid pix_in_sof scan_en core_rst_n fabric_rst_n}
 # Hold repair on the global routes resizes drivers of long nets from the bank row, so setup is repaired once
 # more after it.
 set setup_after_hold 1
+# The repair on extracted wires runs also for a broken slew or load limit (flow/route.tcl).
+set routed_limits_trigger 1
 
 # CLOCK TAPS
 # A memory's gate is hung where its clock pin sees at most 50 ps at placement, 5 ps less than at the released
