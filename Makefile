@@ -227,18 +227,25 @@ doc/ir_map_pass.png: $(SIGNOFF_DIR)/$(DESIGN_TOP)/ir/VDD.voltage.csv flow/ir_map
 doc/ir_map_solve.png: $(SIGNOFF_DIR)/$(DESIGN_TOP)-solve/ir/VDD.voltage.csv flow/ir_map.py
 	python3 flow/ir_map.py $(<D)/VDD.voltage.csv $(<D)/VSS.voltage.csv $@ --limit-pct $(IR_LIMIT_PCT)
 
-# The 240 Hz grade's top at the pass workload, from the run of make signoff-240.
+# The 240 Hz grade's top at the pass workload and at the solve, from the runs of make signoff-240.
 GRADE_SIGNOFF_DIR ?= build/signoff
-ir-map-240: doc/ir_map_240_pass.png
+.PHONY: ir-map-240
+ir-map-240: doc/ir_map_240_pass.png doc/ir_map_240_solve.png
 
 doc/ir_map_240_pass.png: $(GRADE_SIGNOFF_DIR)/capricorn_lds_240/ir/VDD.voltage.csv flow/ir_map.py
 	python3 flow/ir_map.py $(<D)/VDD.voltage.csv $(<D)/VSS.voltage.csv $@ --limit-pct $(IR_LIMIT_PCT)
 
-# The flat drop of both levels at the pass workload, from make grade-ir-flat.
+doc/ir_map_240_solve.png: $(GRADE_SIGNOFF_DIR)/capricorn_lds_240-solve/ir/VDD.voltage.csv flow/ir_map.py
+	python3 flow/ir_map.py $(<D)/VDD.voltage.csv $(<D)/VSS.voltage.csv $@ --limit-pct $(IR_LIMIT_PCT)
+
+# The flat drop of both levels at the pass workload and at the solve, from make grade-ir-flat.
 .PHONY: ir-map-240-flat
-ir-map-240-flat: doc/ir_map_240_flat.png
+ir-map-240-flat: doc/ir_map_240_flat.png doc/ir_map_240_flat_solve.png
 
 doc/ir_map_240_flat.png: build/grade/ir_flat/pass/VDD.voltage.csv flow/ir_map.py
+	python3 flow/ir_map.py $(<D)/VDD.voltage.csv $(<D)/VSS.voltage.csv $@ --limit-pct $(IR_LIMIT_PCT)
+
+doc/ir_map_240_flat_solve.png: build/grade/ir_flat/solve/VDD.voltage.csv flow/ir_map.py
 	python3 flow/ir_map.py $(<D)/VDD.voltage.csv $(<D)/VSS.voltage.csv $@ --limit-pct $(IR_LIMIT_PCT)
 
 signoff-solve: $(FLOW_DIR)/8_final.gds $(FLOW_DIR)/8_final.def
@@ -246,7 +253,8 @@ signoff-solve: $(FLOW_DIR)/8_final.gds $(FLOW_DIR)/8_final.def
 	  --out $(SIGNOFF_DIR)/$(DESIGN_TOP)-solve
 
 # SIGN-OFF OF THE 240 HZ GRADE
-# Builds the pass to its views and the top around them to the merged GDS, then runs the pass's whole sign-off,
+# Builds the pass to its views and the top around them to the merged GDS and the top's hand-off views (sign-off
+# compares the committed abstract and timing models of both levels with them), then runs the pass's whole sign-off,
 # and the top's beside the own checks over both levels, the top's clock report and the top's solve run. The
 # top's check of its levels reads the pass's run, which therefore ends first, and the flat drop and the IR sum
 # read both of the top's runs, so they come last. Every step runs, and the target fails if any failed.
@@ -257,6 +265,8 @@ signoff-240:
 	@echo "=== build: pass to its views, top to the merged GDS"; \
 	$(MAKE) --no-print-directory LEVEL=lds_pass handoff || { echo "make signoff-240: failed: pass build"; exit 1; }; \
 	$(MAKE) --no-print-directory LEVEL=capricorn_lds_240 finish || { echo "make signoff-240: failed: top build"; exit 1; }; \
+	echo "=== hand-off views of the top"; \
+	$(MAKE) --no-print-directory LEVEL=capricorn_lds_240 handoff || { echo "make signoff-240: failed: top hand-off views"; exit 1; }; \
 	mkdir -p $(GRADE_SIGNOFF_DIR); failed=; \
 	echo "=== signoff lds_pass (log $(GRADE_SIGNOFF_DIR)/lds_pass-run.log)"; \
 	signoff run signoff/lds_pass.toml $(SIGNOFF_ARGS) -j $(SIGNOFF_JOBS) --out $(GRADE_SIGNOFF_DIR)/lds_pass \
@@ -268,6 +278,8 @@ signoff-240:
 	  || failed="$$failed grade-checks"; \
 	echo "=== clock-report capricorn_lds_240"; $(MAKE) --no-print-directory LEVEL=capricorn_lds_240 clock-report \
 	  || failed="$$failed clock-report-capricorn_lds_240"; \
+	echo "=== handoff-check capricorn_lds_240"; $(MAKE) --no-print-directory LEVEL=capricorn_lds_240 handoff-check \
+	  || failed="$$failed handoff-check-capricorn_lds_240"; \
 	echo "=== signoff capricorn_lds_240, solve"; \
 	signoff run signoff/capricorn_lds_240.toml -D workload=solve --only power,ir -j $(SIGNOFF_JOBS) \
 	  --out $(GRADE_SIGNOFF_DIR)/capricorn_lds_240-solve > $(GRADE_SIGNOFF_DIR)/capricorn_lds_240-solve.log 2>&1 \

@@ -15,6 +15,11 @@ HANDOFF_INPUTS  := flow/handoff.tcl flow/handoff_abstract.tcl $(COMMON_INPUTS) f
 
 # The committed copies of the abstract and the timing models
 VIEWS_DIR       ?= views
+# The level's constraints, whose modes' files end in _func.sdc and _shift.sdc
+HANDOFF_SDC_STEM ?= constraints/$(DESIGN_TOP)
+# What the README says of the GDS, and notes that a level adds to the README's
+HANDOFF_GDS_TEXT ?= layout of the block, with each SRAM as an empty cell of its master's name
+HANDOFF_NOTES    ?=
 
 $(HANDOFF_WORK)/inputs.sum: FORCE
 	@mkdir -p $(@D)
@@ -64,7 +69,7 @@ $(HANDOFF_STEM).spef: $(FLOW_DIR)/8_final.spef
 # TIMING MODELS
 # One session for each mode and corner. The models are timed without the input driver, and the SS session of
 # each mode also picks the reference registers of the port delays for the hand-off SDC.
-$(HANDOFF_WORK)/model_%.sdc: constraints/$(DESIGN_TOP)_%.sdc
+$(HANDOFF_WORK)/model_%.sdc: $(HANDOFF_SDC_STEM)_%.sdc
 	@mkdir -p $(@D)
 	sed '/^\s*set_driving_cell/d' $< > $@
 
@@ -80,7 +85,7 @@ $(HANDOFF_STEM)_%.lib: $(HANDOFF_ODB) $(HANDOFF_STEM).spef $(HANDOFF_WORK)/input
 # BOUNDARY CONSTRAINTS
 # The chip reads the constraints of each mode with the reference register of each clock written in, in place
 # of the procedure that finds it on the layout.
-$(HANDOFF_STEM)_%.sdc: constraints/$(DESIGN_TOP)_%.sdc $(HANDOFF_STEM)_%_ss.lib
+$(HANDOFF_STEM)_%.sdc: $(HANDOFF_SDC_STEM)_%.sdc $(HANDOFF_STEM)_%_ss.lib
 	@mkdir -p $(@D)
 	@grep -q '^source /opt/signoff/sdc.tcl' $< || { echo "HANDOFF $< does not source the mean arrival procedures"; exit 1; }
 	awk -v references=$(HANDOFF_WORK)/references_$*_ss.txt ' \
@@ -106,7 +111,7 @@ These are the views of the routed Capricorn-LDS block for chip integration. They
 ===============================  ===============================================================================
 file                             contents
 ===============================  ===============================================================================
-$(DESIGN_TOP).gds                layout of the block, with each SRAM as an empty cell of its master's name
+$(DESIGN_TOP).gds                $(HANDOFF_GDS_TEXT)
 $(DESIGN_TOP).lef                abstract: signal pins, supply pins under the bumps, used layers obstructed
 $(DESIGN_TOP)_func_ss.lib        timing model, functional mode, SS ($(call corner_conditions,ss))
 $(DESIGN_TOP)_func_tt.lib        timing model, functional mode, TT ($(call corner_conditions,tt))
@@ -137,7 +142,8 @@ Notes
   arcs already contain the block's derates.
 - The port delays count from a reference register of each clock, the one nearest the mean clock arrival of
   the port registers at SS. Its name is written into each SDC file.
-- The supply pins of the abstract are the pieces of M9 strap under the bumps of signoff/$(DESIGN_TOP).bumps.toml.
+- The supply pins of the abstract are the pieces of M9 strap under the bumps of $(BUMP_FILE).
+$(HANDOFF_NOTES)
 
 Run
 ---

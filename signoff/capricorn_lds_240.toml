@@ -13,6 +13,17 @@ synth = "build/capricorn_lds_240/flow/1_synth.v"
 def = "build/capricorn_lds_240/flow/8_final.def"
 gds = "build/capricorn_lds_240/flow/8_final.gds"
 
+# HAND-OFF VIEWS
+# The committed abstract and timing models of the grade's top equal those that make LEVEL=capricorn_lds_240
+# handoff builds from the final layout.
+[[rebuilt]]
+committed = "views/capricorn_lds_240/capricorn_lds.lef"
+built = "build/capricorn_lds_240/handoff/capricorn_lds.lef"
+
+[[rebuilt]]
+committed = "views/capricorn_lds_240/capricorn_lds_*.lib"
+built = "build/capricorn_lds_240/handoff/capricorn_lds_*.lib"
+
 # MODES
 [[mode]]
 name = "func"

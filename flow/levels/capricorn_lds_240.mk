@@ -61,3 +61,21 @@ $(FLOW_DIR)/8_final.odb: $(FLOW_DIR)/pass/lds_pass.gds
 
 # The clock of the hardened pass is hung in a script of the top's own.
 $(FLOW_DIR)/6_cts.odb: flow/cts_blocks.tcl
+
+# HAND-OFF VIEWS
+# The grade's views stand apart from the released part's, under the same cell name: built in
+# build/capricorn_lds_240/handoff, committed in views/capricorn_lds_240. The pass's own views are those of
+# the pass level (make LEVEL=lds_pass handoff), which the top was built and timed with.
+HANDOFF_DIR      ?= build/capricorn_lds_240/handoff
+VIEWS_DIR        ?= views/capricorn_lds_240
+HANDOFF_SDC_STEM := constraints/capricorn_lds_240
+HANDOFF_GDS_TEXT := layout of the block with the pixel pass lds_pass merged in, each SRAM an empty cell of its name
+define HANDOFF_NOTES
+- This is the 240 Hz grade (four compensation lanes). The pixel pass lds_pass is a hard macro inside the
+  block, instance u_pass. The netlists name it as a cell; its own netlist, parasitics, abstract, timing
+  models and scan chains are the pass level's hand-off views (build/lds_pass/handoff, from
+  make LEVEL=lds_pass handoff), and its abstract, timing models and chains are committed in views/.
+- The block's timing models time the paths through the pass on the pass's own timing model of the same
+  corner. In scan shift, too, they read the pass's model of the functional mode, as the top's layout flow
+  and sign-off do. The block's SPEF holds the top's wires only; the pass's wires are in the pass's SPEF.
+endef
