@@ -9,6 +9,7 @@
         grade-floorplan grade-floorplan-selftest grade-ir grade-ir-selftest grade-ir-flat grade-ir-flat-selftest
 
 GRADE_DIR        ?= build/grade
+GRADE_SIGNOFF_DIR ?= build/signoff
 GRADE_STAGE      ?= 8_final
 GRADE_TOP_STAGE  ?= $(GRADE_STAGE)
 GRADE_BLOCK_STAGE ?= $(GRADE_STAGE)
@@ -505,3 +506,22 @@ grade-ir-flat-selftest: $(GRADE_IR_FLAT_LAYOUT)/flat.def $(GRADE_IR_FLAT_TOP_LAY
 	  grep -h '^FAULT' $$table.txt; grep -h "$$reason\|cells of the top: own" $$run/report.txt; \
 	  echo "the calibration failed on the fault platform_table, as it must"; \
 	else echo "the calibration did not fail on the fault platform_table for its reason"; cat $$run/report.txt; exit 1; fi
+
+# INTEGRATION TABLES OF THE GRADE
+# The scan chain, clock and power tables of the grade's part of doc/integration.rst, from the scan check and
+# the flat clock check of both levels, both of the top's sign-off runs (make signoff-240) and the flat drop.
+# The name of the run goes into the captions.
+GRADE_FIGURES_RUN ?= make signoff-240 of run record 019
+.PHONY: grade-tables
+grade-tables: doc/integration_240_chains.rst
+
+doc/integration_240_chains.rst doc/integration_240_clocks.rst doc/integration_240_power.rst &: flow/grade_figures.py \
+		$(GRADE_DIR)/scan/chains.txt $(GRADE_DIR)/scan/scan.log \
+		$(foreach corner,slow typical fast,$(GRADE_DIR)/clock/flat_$(corner)_func.txt) \
+		$(GRADE_SIGNOFF_DIR)/capricorn_lds_240/report.json $(GRADE_SIGNOFF_DIR)/capricorn_lds_240-solve/report.json \
+		$(GRADE_DIR)/ir_flat/report.txt $(GRADE_DIR)/ir_flat/pass/report.txt $(GRADE_DIR)/ir_flat/solve/report.txt
+	python3 flow/grade_figures.py --chains $(GRADE_DIR)/scan/chains.txt --scan-log $(GRADE_DIR)/scan/scan.log \
+	  --clock-dir $(GRADE_DIR)/clock --pass-report $(GRADE_SIGNOFF_DIR)/capricorn_lds_240/report.json \
+	  --solve-report $(GRADE_SIGNOFF_DIR)/capricorn_lds_240-solve/report.json --flat-dir $(GRADE_DIR)/ir_flat \
+	  --run '$(GRADE_FIGURES_RUN)' \
+	  doc/integration_240_chains.rst doc/integration_240_clocks.rst doc/integration_240_power.rst
