@@ -296,16 +296,57 @@ figure alone.
 240 Hz grade
 ------------
 
-The 240 Hz grade is the same block at four lanes, built as the top
-`capricorn_lds_240` around the hardened pixel pass `lds_pass` (specification,
-"Parameter and grades" and "Floorplan of the 240 Hz grade"). Its outline is
-310.61 x 221.94 um, with the pins on the same edges as the 120 Hz part. Its
-hand-off views are not yet made, since the grade is not signed off.
+The 240 Hz grade (release 1.1) is the same block at four lanes, built as the
+top `capricorn_lds_240` around the hardened pixel pass `lds_pass`, instance
+`u_pass` (specification, "Parameter and grades" and "Floorplan of the 240 Hz
+grade"). The chip sees one block, `capricorn_lds`, with the same ports and the
+same register map as the 120 Hz part. What differs for the chip is below;
+everything else in these notes holds for both.
 
-Its port budgets are those of the 120 Hz part, with one exception. The pixel
-input's ready is a registered term ANDed in the same cycle with a term from
-`pix_in_valid`, `pix_in_sof` and `pix_in_frame` (interface, "Pixel input at
-four lanes"), so these three inputs have a path to the output `pix_in_ready`:
+Outline and pins
+~~~~~~~~~~~~~~~~
+
+The outline is 310.61 x 221.94 um, with the origin at the lower left corner.
+The pins are on the same edges and layers as at the 120 Hz part, but the pixel
+input and output stand within the pass's height, at y 6.48 to 43.74 um, facing
+its pins. `core_clk` is at x 155.3 um on the south edge and `fabric_clk` at
+x 298.6 um.
+
+Hand-off views
+~~~~~~~~~~~~~~
+
+`make LEVEL=capricorn_lds_240 handoff` builds the grade's views into
+build/capricorn_lds_240/handoff/, with a README, in the same way and with the
+same file names as the 120 Hz part's (section "Hand-off views" above).
+`make LEVEL=capricorn_lds_240 handoff-views` copies the abstract and the six
+timing models to views/capricorn_lds_240/, where they are committed, and
+sign-off compares them with those just built.
+
+- The GDS holds the pass's layout, merged in; the SRAMs are empty cells, as
+  at the 120 Hz part.
+- The netlists name the pass as a cell, `lds_pass`. Its own netlist,
+  parasitics, abstract, timing models and scan chain list are the pass
+  level's views (`make LEVEL=lds_pass handoff`, build/lds_pass/handoff/), whose
+  abstract, timing models and chain list are committed in views/.
+- The SPEF holds the top's wires only; the pass's wires are in the pass's
+  SPEF. There is one RC corner, as at the 120 Hz part.
+- The timing models time the paths through the pass on the pass's own model
+  of the same corner. In scan shift, too, they read the pass's model of the
+  functional mode, as the top's layout flow and sign-off do.
+- What the timing models leave out is as at the 120 Hz part: no OCV derate on
+  the delay arcs, one RC corner, and SRAMs with a typical view only.
+
+`make LEVEL=capricorn_lds_240 handoff-check` compares the SS functional model
+with the flat layout at the same four ports as the 120 Hz part's check.
+
+Port budgets
+~~~~~~~~~~~~
+
+The budgets by edge are those of the 120 Hz part (section "Port budgets"),
+with one exception. The pixel input's ready is a registered term ANDed in the
+same cycle with a term from `pix_in_valid`, `pix_in_sof` and `pix_in_frame`
+(interface, "Pixel input at four lanes"), so these three inputs have a path
+to the output `pix_in_ready`:
 
 - The path is a 2-bit compare and an AND-OR gate inside the pass, and the
   top's buffers at the two pins. With 285 ps for the reader on each side and
@@ -319,5 +360,97 @@ four lanes"), so these three inputs have a path to the output `pix_in_ready`:
 - The chip's timing must see the path as one from an input to an output port,
   with both budgets, and must not cut it as a false path.
 
-The pass's own timing models carry this path as combinational arcs from the
-three inputs to `pix_in_ready`.
+The pass's timing models, and so the block's, carry this path as
+combinational arcs from the three inputs to `pix_in_ready`.
+
+Clocks
+~~~~~~
+
+Both clocks have the same pins, frequencies and modes as at the 120 Hz part.
+The table is read from the flat clock check of both levels' final layouts
+(`make grade-clock`), which times the pass from its netlist inside the top.
+
+.. include:: integration_240_clocks.rst
+
+- Insertion and the 380 ps limit are counted as at the 120 Hz part. The pass's
+  clock pin is fed early by the pass's own insertion (204 ps at SS), so that
+  its pixel port registers fall within the spread of the top's port registers.
+  The port-register column counts both levels' port registers, those in the
+  pass in brackets, and the spread is theirs together against the
+  specification's 30 ps.
+- `fabric_clk` has a designed tree at the grade: a root buffer at its pin,
+  BUFx16f repeaters up the east side at most 110 um apart, and a branch at the
+  median of its registers under the AHB pins, from which the leaves are built.
+  The three registers of its reset synchronizer by the south edge hang off a
+  second buffer beside the root, delayed to the branch's arrival at SS.
+
+Resets
+~~~~~~
+
+The reset pins, their synchronizers and their minimum lengths are those of the
+120 Hz part (section "Resets"). The pass takes the top's synchronized core
+reset; it has no reset pin of the block's own.
+
+Scan
+~~~~
+
+The grade has the same 17 chains and scan ports. Chains 0 to 7 run through the
+pass: each enters the pass at its scan input, runs through the pass's chain of
+that number and comes back to the top. The table is read from the scan check
+of both levels' final netlists (`make grade-scan`), which shifts a pattern
+through every chain and back.
+
+.. include:: integration_240_chains.rst
+
+A load or unload takes as many shift cycles as the longest chain has
+registers, at 10 ns each at 100 MHz.
+
+Power and bumps
+~~~~~~~~~~~~~~~
+
+The grid is the 120 Hz part's: M1 and M2 rails, M5, M6 and M7 straps and a mesh
+on M8 and M9, fed from the bumps alone. Over the pass the top's M1, M2, M5 and
+M6 stop at the pass's edge, and its M7 straps cross the pass and land on the
+pass's M6 supply straps, which are its supply pins; below them the pass has
+its own rails and M2 to M6 grid. The bump lattice is the 120 Hz part's
+shifted so that a row of VDD bumps crosses the pass a quarter of the way up,
+and a row of VSS bumps 25 um above it. The bump centres count from the
+block's origin:
+
+====  ============================  ============================  =====
+net   x (um)                        y (um)                        bumps
+====  ============================  ============================  =====
+VDD   45.80 + 50 i, i = 0 to 5      15.80 + 50 j, j = 0 to 4      30
+VSS   20.80 + 50 i, i = 0 to 5      40.80 + 50 j, j = 0 to 3      24
+====  ============================  ============================  =====
+
+The pads of the top VDD row (y 215.80 um) reach 1.86 um beyond the north edge;
+their source points within the outline are those in the bump file.
+
+.. include:: integration_240_power.rst
+
+- Power is sign-off's at TT, with the pass's own sign-off power inside it,
+  the same at both workloads. The drop columns are at the workload's own
+  power; the limit is the specification's 3% at 1.25 times it.
+- Sign-off's drop at the top's own cells comes from its per-pin voltages. Its
+  drop at `u_pass` is an open item with a reason that starts with 'tool:':
+  sign-off draws the pass's whole current at one point of each of its supply
+  straps, which makes most of that figure. The flat analysis of both levels
+  (`make grade-ir-flat`) stands in for it. It solves the top's and the pass's
+  grids together with every cell's current at its own place, and on the top
+  alone it gives sign-off's drop at the top's cells within 0.5 mV.
+- The solve draws more than the pixel pass at the grade too, so the map below
+  is the solve's.
+
+.. figure:: ir_map_240_solve.png
+   :width: 90%
+
+   Drop of each rail of the 240 Hz grade in the solve, from sign-off's
+   per-pin voltages at the top, the pass drawn at its one point (solve run of
+   make signoff-240 --record in run record "Release 1.1", estimate).
+
+.. figure:: ir_map_240_flat_solve.png
+   :width: 90%
+
+   Drop of each rail of the 240 Hz grade in the solve, from the flat analysis
+   of both levels (make grade-ir-flat in the same run, estimate).

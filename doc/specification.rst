@@ -491,7 +491,11 @@ VSS bumps 25 um above it (y 40.8 um).
 The root buffer of `core_clk` stands under the pass, and the trunk runs over
 it on M7 to the branch at the die centre. The pass's clock pin is fed from the
 root through a chain of buffers, so that it arrives at the top's port-register
-mean less the pass's own insertion (204 ps at SS).
+mean less the pass's own insertion (204 ps at SS). A net of the tree with
+registers both south and north of the pass drives those beyond the pass from a
+copy of its driver beside it, so that no net of the tree carries other
+registers' load over the pass (one such leaf net crossed it and read 62.8 ps
+at TT against the 60 ps of every clock pin).
 
 At the grade's top `fabric_clk` enters at the south-east (x 298.6 um), about
 320 um from its registers under the AHB pins. A root buffer at the pin drives

@@ -511,7 +511,7 @@ grade-ir-flat-selftest: $(GRADE_IR_FLAT_LAYOUT)/flat.def $(GRADE_IR_FLAT_TOP_LAY
 # The scan chain, clock and power tables of the grade's part of doc/integration.rst, from the scan check and
 # the flat clock check of both levels, both of the top's sign-off runs (make signoff-240) and the flat drop.
 # The name of the run goes into the captions.
-GRADE_FIGURES_RUN ?= make signoff-240 of run record 019
+GRADE_FIGURES_RUN ?= make signoff-240 --record of run record "Release 1.1"
 .PHONY: grade-tables
 grade-tables: doc/integration_240_chains.rst
 
