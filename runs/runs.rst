@@ -46,6 +46,10 @@ run  what                            stage reached  WNS (ps)     TNS (ns)  hold 
      of c7ee56e, then make                          pass                                           0 deck     16,443 top
      signoff-240 --record at                        +7.2 (SO)    0.0       +6.6 (SO)
      c986122                                        top
+
+
+
+
 ===  ==============================  =============  ===========  ========  ============  ========  =========  ==========
 
 WNS and hold are the flow's own, extracted after detailed routing, except
@@ -61,8 +65,8 @@ checkouts", "Flow timing against sign-off", "Hold buffers at their causes",
 "Closure", "Release 1.0", "Trial synthesis of the 240 Hz grade", "Released
 part unchanged by the grade", "First placement of the 240 Hz grade", "First
 full pass of the 240 Hz grade", "RTL freeze of the 240 Hz grade", "Clean
-build of the 240 Hz grade" and "Closure of the 240 Hz grade". Rows 012 to 018
-are the 240 Hz grade's, with the
+build of the 240 Hz grade", "Closure of the 240 Hz grade" and "Release 1.1".
+Rows 012 to 019 are the 240 Hz grade's, with the
 figures of each level marked; the areas of row 012 are synthesis's.
 
 signoff.csv holds the main figures of the whole sign-off run, for the record
