@@ -193,3 +193,28 @@ equal release 1.0's: setup +4.22 ps at SS, hold +8.86 ps at FF, 116.09 mW,
 not applicable for the reason above, so 29 checks passed where release 1.0
 had 30.
 
+
+The README's tables against the runs
+-------------------------------------
+
+Release 1.0's table was compared with the released part's run above: setup
++4.2 ps, hold +8.9 ps, insertion 315.7 ps and spread 11.3 ps at SS, tree-pin
+slew 55 ps at TT, 2,000 pixels per 1,000 cycles, latency 25, solve 49,178
+cycles, drop 1.39% (pass, VDD) and 1.61% (solve, VSS), 116.1 and 154.6 mW,
+SLVT 10.6%, mutants 26/30 and 19/20 and 113,058 cells are the run's figures.
+Its coverage read 99.32% and 99.25% (1,898 of 1,911 lines, 798 of 804
+branches) against the table's 99.30% and 99.22% from the run of release 1.0;
+the table keeps the release's figure and this record gives the rerun's.
+
+Release 1.1's table is the record run's, and the release run gave the same
+figures but the top's coverage (above). Sign-off's coverage of the top thus
+moved by up to 0.13 points between runs of the same netlists; the cause was
+not looked into.
+
+Continuous integration
+----------------------
+
+`.ci/run` in a new clone of 88f79f7 with an empty HOME: `ci: 22 passed, 0
+failed`. The commits after 88f79f7 change only documents, run records,
+pictures and maps, the generated tables, runs/signoff.csv as the record run
+wrote it, the pending rows' text and a caption default of make grade-tables.
