@@ -423,3 +423,10 @@ it.
        registers, the reset synchronizer fed beside the root, and a fabric
        skew check in the clock report. The released part keeps its own.
      - make clock-report LEVEL=capricorn_lds_240 and its self-test
+
+The closing run of run record "Closure of the 240 Hz grade" failed at the top
+on two misses that the review had not found: one clock pin's slew, on a leaf
+net that crossed the pass, and two data pins' slew after detailed routing.
+Both were fixed at their causes and checked by the runs of run record
+"Release 1.1", in which every check of both levels passed but sign-off's
+drop at the pass, open on its 'tool:' rows.
