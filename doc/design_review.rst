@@ -429,4 +429,4 @@ on two misses that the review had not found: one clock pin's slew, on a leaf
 net that crossed the pass, and two data pins' slew after detailed routing.
 Both were fixed at their causes and checked by the runs of run record
 "Release 1.1", in which every check of both levels passed but sign-off's
-drop at the pass, open on its 'tool:' rows.
+drop at the pass and the own IR sum that adds it, both open on 'tool:' rows.
