@@ -30,3 +30,10 @@ proc router_drc_report {report} {
 proc extract_for_timing {args} {
     extract_parasitics {*}$args -for_timing
 }
+
+# Places the cells of an edit on a routed database in free sites nearby, taking out only fillers in their way,
+# and routes the nets that changed. The first call opens the edit session; -detailed also routes in detail and
+# extracts. Returns a dict of overflow and timing.
+proc place_route_edits {args} {
+    follow_edits {*}$args
+}
