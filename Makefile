@@ -6,6 +6,7 @@ PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
 RTL_FILES    ?= rtl/lds_pkg.sv $(filter-out rtl/lds_pkg.sv,$(sort $(wildcard rtl/*.sv)))
 include flow/levels/$(LEVEL).mk
 STAMPS       := $(FLOW_DIR)/stamps
+SIGNOFF_CONFIG ?= signoff/$(DESIGN_TOP).toml
 LEVEL_SETTINGS := $(sort $(wildcard flow/settings/$(LEVEL)/*.tcl))
 
 include tools/make.mk
@@ -66,15 +67,17 @@ $(FLOW_DIR)/5_place.odb: $(FLOW_DIR)/4_scan.odb $(STAMPS)/place.sum
 	$(call layout,flow/place.tcl,$(FLOW_DIR)/5_place.log)
 
 # CHECKS
-check-floorplan: $(FLOW_DIR)/5_place.odb
-	$(call layout,flow/check_floorplan.tcl,$(FLOW_DIR)/check_floorplan.log)
+FLOORPLAN_CHECK_STAGE ?= 5_place
+
+check-floorplan: $(FLOW_DIR)/$(FLOORPLAN_CHECK_STAGE).odb
+	FLOORPLAN_CHECK_STAGE=$(FLOORPLAN_CHECK_STAGE) $(call layout,flow/check_floorplan.tcl,$(FLOW_DIR)/check_floorplan.log)
 
 # The check must fail on a macro turned by 90 degrees and on a port moved to the wrong edge, and must
 # say so itself: a crash does not count.
-check-floorplan-selftest: $(FLOW_DIR)/5_place.odb
+check-floorplan-selftest: $(FLOW_DIR)/$(FLOORPLAN_CHECK_STAGE).odb
 	@for fault in macro_rotated pin_wrong_edge; do \
 	  log=$(FLOW_DIR)/check_selftest_$$fault.log; \
-	  if CHECK_FAULT=$$fault $(call layout,flow/check_floorplan.tcl,$$log) > /dev/null 2>&1; then \
+	  if CHECK_FAULT=$$fault FLOORPLAN_CHECK_STAGE=$(FLOORPLAN_CHECK_STAGE) $(call layout,flow/check_floorplan.tcl,$$log) > /dev/null 2>&1; then \
 	    echo "check_floorplan passed with the fault $$fault"; exit 1; \
 	  elif grep -q "^CHECK_FLOORPLAN FAIL" $$log && grep -q "^FAULT $$fault planted" $$log; then \
 	    echo "check_floorplan failed on the fault $$fault, as it must"; grep "^FAIL" $$log; \
@@ -82,7 +85,7 @@ check-floorplan-selftest: $(FLOW_DIR)/5_place.odb
 	done
 
 early: $(FLOW_DIR)/5_place.def
-	signoff run signoff/$(DESIGN_TOP).toml --early $<
+	signoff run $(SIGNOFF_CONFIG) --early $<
 
 $(FLOW_DIR)/5_place.def: $(FLOW_DIR)/5_place.odb
 
@@ -152,6 +155,9 @@ include flow/backend.mk
 include flow/check_route.mk
 include flow/handoff.mk
 include flow/grade.mk
+include flow/eco_sources.mk
+include flow/eco.mk
+-include tests/eco/eco.mk
 
 # TESTBENCH
 # The bench's eleven runs, as sign-off runs them, and the long run on one 3840 x 2160 frame, which is not one of
@@ -163,7 +169,7 @@ BENCH_FULL4K_FILES = $(RTL_FILES) $(SRAM_MODELS) $(VERIFY_DIR)/cells/asap7sc7p5t
 
 .PHONY: bench bench-full4k
 bench:
-	signoff run signoff/$(DESIGN_TOP).toml --only bench --out $(BENCH_DIR)/signoff
+	signoff run $(SIGNOFF_CONFIG) --only bench --out $(BENCH_DIR)/signoff
 
 bench-full4k: $(BENCH_FULL4K_FILES)
 	@mkdir -p $(BENCH_DIR)
@@ -213,7 +219,7 @@ signoff:
 	echo "make signoff: every step passed"
 
 signoff-run: $(FLOW_DIR)/8_final.gds $(FLOW_DIR)/8_final.def
-	signoff run signoff/$(DESIGN_TOP).toml $(SIGNOFF_ARGS) -j $(SIGNOFF_JOBS) --out $(SIGNOFF_DIR)/$(DESIGN_TOP)
+	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_ARGS) -j $(SIGNOFF_JOBS) --out $(SIGNOFF_DIR)/$(DESIGN_TOP)
 
 # IR MAPS
 # Drawn from the per-pin voltages of the whole run (pass) and of the solve run; red is the drop limit.
@@ -249,7 +255,7 @@ doc/ir_map_240_flat_solve.png: build/grade/ir_flat/solve/VDD.voltage.csv flow/ir
 	python3 flow/ir_map.py $(<D)/VDD.voltage.csv $(<D)/VSS.voltage.csv $@ --limit-pct $(IR_LIMIT_PCT)
 
 signoff-solve: $(FLOW_DIR)/8_final.gds $(FLOW_DIR)/8_final.def
-	signoff run signoff/$(DESIGN_TOP).toml -D workload=solve --only power,ir -j $(SIGNOFF_JOBS) \
+	signoff run $(SIGNOFF_CONFIG) -D workload=solve --only power,ir -j $(SIGNOFF_JOBS) \
 	  --out $(SIGNOFF_DIR)/$(DESIGN_TOP)-solve
 
 # SIGN-OFF OF THE 240 HZ GRADE
@@ -291,6 +297,16 @@ signoff-240:
 	  echo "=== $$level"; grep -v '^ *note: survivor' $(GRADE_SIGNOFF_DIR)/$$level*.log | tail -40; done; \
 	if [ -n "$$failed" ]; then echo "make signoff-240: failed:$$failed"; exit 1; fi; \
 	echo "make signoff-240: every step passed"
+
+# SIGN-OFF OF THE ECO (RELEASE 1.2)
+# Builds release 1.0 to its final layout, takes the patch into it, and signs the result off with its own checks,
+# as make signoff does for the released part.
+.PHONY: signoff-eco
+
+signoff-eco:
+	@echo "=== build of release 1.0"; \
+	$(MAKE) --no-print-directory LEVEL=capricorn_lds finish || { echo "make signoff-eco: failed: release 1.0 build"; exit 1; }; \
+	$(MAKE) --no-print-directory LEVEL=capricorn_lds_eco signoff || { echo "make signoff-eco: failed"; exit 1; }
 
 # CONTINUOUS INTEGRATION
 # The README's test command; tests/ci.sh lists the steps.

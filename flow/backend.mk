@@ -16,8 +16,11 @@ finish: $(FLOW_DIR)/8_final.gds
 $(FLOW_DIR)/6_cts.odb: $(FLOW_DIR)/5_place.odb $(STAMPS)/cts.sum
 	$(call layout,flow/cts.tcl,$(FLOW_DIR)/6_cts.log)
 
+# The ECO's routed layout comes from its own stage (flow/eco.mk).
+ifneq ($(LEVEL),capricorn_lds_eco)
 $(FLOW_DIR)/7_route.odb: $(FLOW_DIR)/6_cts.odb $(STAMPS)/route.sum
 	$(call layout,flow/route.tcl,$(FLOW_DIR)/7_route.log)
+endif
 
 $(FLOW_DIR)/8_final.odb $(FLOW_DIR)/8_final.def $(FLOW_DIR)/8_final.v $(FLOW_DIR)/8_final.gds $(FLOW_DIR)/8_final.spef &: \
 		$(FLOW_DIR)/7_route.odb $(STAMPS)/finish.sum

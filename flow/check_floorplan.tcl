@@ -3,8 +3,10 @@ source flow/settings/floorplan.tcl
 source flow/settings/pdn.tcl
 source flow/settings/scan.tcl
 
+# The placed layout by default; the ECO checks its final one.
+set stage [expr {[info exists ::env(FLOORPLAN_CHECK_STAGE)] ? $::env(FLOORPLAN_CHECK_STAGE) : "5_place"}]
 read_libraries
-read_db $flow_dir/5_place.odb
+read_db $flow_dir/$stage.odb
 set block [ord::get_db_block]
 set dbu [$block getDefUnits]
 
@@ -122,7 +124,7 @@ foreach kind {kernel power stats field} {
 set near 0
 foreach inst [$block getInsts] {
     set master [$inst getMaster]
-    if {[$master isBlock]} continue
+    if {[$master isBlock] || [string match FILLER* [$master getName]]} continue
     lassign [box_um [$inst getBBox]] x0 y0 x1 y1
     foreach macro $macros {
         lassign [box_um [$macro getBBox]] mx0 my0 mx1 my1

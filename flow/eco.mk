@@ -1,0 +1,35 @@
+# FUNCTIONAL ECO OF RELEASE 1.0
+# The patch module is synthesized on its own and written as a table of cells, which the ECO stage takes into
+# release 1.0's final layout (START_DIR, built by make finish at the default level; CI starts from the routed
+# layout, START_STAGE=7_route). The finish stage then lays fill, writes the GDS and times the result.
+ifeq ($(LEVEL),capricorn_lds_eco)
+START_STAGE   ?= 8_final
+ECO_PATCH_DIR := $(ECO_DIR)/patch
+ECO_PATCH_RTL := eco/lds_sequencer_eco.sv
+ECO_PATCH_SDC := constraints/lds_sequencer_eco.sdc
+ECO_INPUTS    := flow/eco.tcl flow/scan_reorder.tcl $(COMMON_INPUTS) flow/settings/place.tcl flow/settings/pdn.tcl \
+                 flow/settings/scan.tcl $(FUNC_SDC) $(SHIFT_SDC)
+PATCH_INPUTS  := $(ECO_PATCH_RTL) $(ECO_PATCH_SDC) tools/synth.tcl
+.PHONY: eco-stage
+
+eco-stage: $(FLOW_DIR)/7_route.odb
+
+$(ECO_PATCH_DIR)/lds_sequencer_eco.v: DESIGN_TOP := lds_sequencer_eco
+$(ECO_PATCH_DIR)/lds_sequencer_eco.v: FLOW_DIR := $(ECO_PATCH_DIR)
+$(ECO_PATCH_DIR)/lds_sequencer_eco.v: MACROS :=
+$(ECO_PATCH_DIR)/lds_sequencer_eco.v: RTL_FILES := $(ECO_PATCH_RTL)
+$(ECO_PATCH_DIR)/lds_sequencer_eco.v: FUNC_SDC := $(ECO_PATCH_SDC)
+$(ECO_PATCH_DIR)/lds_sequencer_eco.v: export SYNTH_STAGES :=
+$(ECO_PATCH_DIR)/lds_sequencer_eco.v: $(STAMPS)/patch.sum
+	@mkdir -p $(@D)
+	$(SYNTHESIZE) > $(ECO_PATCH_DIR)/synth.log 2>&1 || { tail -20 $(ECO_PATCH_DIR)/synth.log; exit 1; }
+	@grep 'cells, .* registers' $(ECO_PATCH_DIR)/synth.log
+
+$(FLOW_DIR)/eco_patch.tcl: $(ECO_PATCH_DIR)/lds_sequencer_eco.v flow/eco_patch.py
+	@mkdir -p $(@D)
+	python3 flow/eco_patch.py $< $@
+
+$(FLOW_DIR)/7_route.odb $(FLOW_DIR)/scan_chains.txt $(FLOW_DIR)/eco_figures.txt &: $(START_DIR)/$(START_STAGE).odb \
+		$(START_DIR)/scan_chains.txt $(FLOW_DIR)/eco_patch.tcl $(STAMPS)/eco.sum
+	START_DIR=$(START_DIR) START_STAGE=$(START_STAGE) $(call layout,flow/eco.tcl,$(FLOW_DIR)/7_route.log)
+endif

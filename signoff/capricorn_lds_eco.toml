@@ -1,0 +1,90 @@
+include = ["signoff/capricorn_lds_eco.limits.toml", "signoff/capricorn_lds.bumps.toml",
+           "signoff/capricorn_lds.power_$workload.toml"]
+design = "designs/capricorn_lds_eco.json"
+
+# Release 1.2: release 1.0's final layout with the sequencer patch of eco/ taken in by the ECO stage. The design
+# file names the patched copies of the RTL and of the released bench that make eco-sources writes under
+# build/eco/. The power and drop checks take the workload of the pass by default; -D workload=solve measures the
+# solve and field build instead.
+[vars]
+workload = "pass"
+
+[files]
+synth = "build/eco/flow/1_synth.v"
+def = "build/eco/flow/8_final.def"
+gds = "build/eco/flow/8_final.gds"
+
+# START OF THE ECO
+# Release 1.0's final layout as make finish rebuilds it. The clock tree and the logic are left out because the
+# patch's registers join the tree's leaves and its gates join the netlist. Fillers are laid again by the finish
+# stage and are named by row and site, so only those where new cells now stand are gone.
+[frozen]
+start = "build/flow/8_final.def"
+keep = ["placement", "pins", "pin_order", "outline", "ports"]
+except = ["FILLER_*"]
+reason = "fillers under the new cells are taken out, and the finish stage lays fill again in the gaps that are left"
+
+# HAND-OFF VIEWS
+[[rebuilt]]
+committed = "views/capricorn_lds_eco/capricorn_lds.lef"
+built = "build/eco/handoff/capricorn_lds.lef"
+
+[[rebuilt]]
+committed = "views/capricorn_lds_eco/capricorn_lds_*.lib"
+built = "build/eco/handoff/capricorn_lds_*.lib"
+
+# MODES
+[[mode]]
+name = "func"
+sdc = ["constraints/capricorn_lds_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/capricorn_lds_shift.sdc"]
+
+# MEMORIES
+# The project's own models: plain overwrite, whole-word writes.
+[[macro]]
+name = "fakeram7_64x256"
+model = ["sram/fakeram7_64x256.v"]
+
+[[macro]]
+name = "fakeram7_128x64"
+model = ["sram/fakeram7_128x64.v"]
+
+[[macro]]
+name = "fakeram_256x64"
+model = ["sram/fakeram_256x64.v"]
+
+# SCAN
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flip-flops are swapped in after the floorplan and stitched after global placement"
+
+# STRUCTURE
+[[allow]]
+what = "unread_input"
+names = ["ahb_hburst", "ahb_hprot", "ahb_htrans[0]"]
+reason = "the AHB-Lite subordinate handles every beat alone, NONSEQ and SEQ alike, and grants every protection level"
+
+# CLOCK-DOMAIN CROSSINGS
+[[crossing]]
+scheme = "reset"
+from = ["core_rst_n", "fabric_rst_n"]
+reason = "each reset pin enters its domain through the reset synchronizer, which test_mode bypasses only in test"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_cfg_cdc.cfg_request", "u_cfg_cdc.cfg_want", "u_cfg_cdc.cfg_ack", "u_cfg_cdc.status_request",
+        "u_cfg_cdc.status_ack", "u_cfg_cdc.core_reset_level", "u_cfg_cdc.fabric_reset_level",
+        "u_kernel_cdc.kernel_request", "u_kernel_cdc.kernel_ack", "u_kernel_cdc.granted_level", "u_regs.kernel_open"]
+reason = "request, acknowledge and level flags of the configuration, status and kernel handshakes, each into a two-stage synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_cfg_cdc.cfg_hold", "u_cfg_cdc.status_hold_state", "u_cfg_cdc.status_hold_events",
+        "u_cfg_cdc.status_hold_events2", "u_kernel_cdc.kernel_hold_data", "u_kernel_cdc.kernel_hold_index",
+        "u_kernel_cdc.kernel_accept"]
+reason = "held words of the handshakes: they stay still while the request is up, and the other side loads them on its synchronized request or acknowledge"
