@@ -12,7 +12,15 @@ Applied by make to a copy of rtl/ for the ECO of release 1.0 (release 1.2).
  
    // TAP GRANT
    logic tap_take;
-@@ -177,8 +177,9 @@
+@@ -157,6 +157,7 @@
+   logic pass_grant_again;    // compensated with the field still in the banks
+   logic skip_build_pending;
+   logic build_hold;
++  logic start_build;
+ 
+   // A tap frame still in collection counts as in flight, because its last
+   // statistics writes trail its last beat. If it ends incomplete its slot is
+@@ -177,8 +178,9 @@
    // At four lanes a tap sof counts as in flight from the cycle in which the
    // collector requests its slot, once that slot is free, and a frame whose
    // pass has run, cut short or complete, is compensated again while its field
@@ -24,7 +32,7 @@ Applied by make to a copy of rtl/ for the ECO of release 1.0 (release 1.2).
    if (LANES == 4) begin : gen_decide_grade
      logic tap_in_flight;
      logic field_again;
-@@ -198,9 +199,46 @@
+@@ -198,14 +200,50 @@
        end
      end
    end else begin : gen_decide_released
@@ -74,6 +82,11 @@ Applied by make to a copy of rtl/ for the ECO of release 1.0 (release 1.2).
    end
  
    // STARTS
+   logic start_solve;
+-  logic start_build;
+   logic start_link;
+ 
+   assign start_build = build_ready & ~build_hold;
 @@ -244,11 +282,16 @@
  
        if (start_build) begin
