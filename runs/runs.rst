@@ -46,10 +46,13 @@ run  what                            stage reached  WNS (ps)     TNS (ns)  hold 
      of c7ee56e, then make                          pass                                           0 deck     16,443 top
      signoff-240 --record at                        +7.2 (SO)    0.0       +6.6 (SO)
      c986122                                        top
-
-
-
-
+019  release 1.1: make               GDS, sign-off  +4.1 (SO)    0.0       +9.7 (SO)     0         0 router,  7,395 pass
+     signoff-240 --record and                       pass                                           0 deck     16,330 top
+     --release at 88f79f7                           +7.2 (SO)    0.0       +7.6 (SO)
+                                                    top
+020  coverage causes: each part      coverage       -            -         -             -         -          -
+     by bench set, RTL of
+     52f79b9, ce6a0a4 and 88f79f7
 ===  ==============================  =============  ===========  ========  ============  ========  =========  ==========
 
 WNS and hold are the flow's own, extracted after detailed routing, except
@@ -65,7 +68,8 @@ checkouts", "Flow timing against sign-off", "Hold buffers at their causes",
 "Closure", "Release 1.0", "Trial synthesis of the 240 Hz grade", "Released
 part unchanged by the grade", "First placement of the 240 Hz grade", "First
 full pass of the 240 Hz grade", "RTL freeze of the 240 Hz grade", "Clean
-build of the 240 Hz grade", "Closure of the 240 Hz grade" and "Release 1.1".
+build of the 240 Hz grade", "Closure of the 240 Hz grade", "Release 1.1"
+and "Causes of the coverage differences".
 Rows 012 to 019 are the 240 Hz grade's, with the
 figures of each level marked; the areas of row 012 are synthesis's.
 
