@@ -68,16 +68,18 @@ $(FLOW_DIR)/5_place.odb: $(FLOW_DIR)/4_scan.odb $(STAMPS)/place.sum
 
 # CHECKS
 FLOORPLAN_CHECK_STAGE ?= 5_place
+FLOORPLAN_CHAIN_SPREAD ?= 1
 
 check-floorplan: $(FLOW_DIR)/$(FLOORPLAN_CHECK_STAGE).odb
-	FLOORPLAN_CHECK_STAGE=$(FLOORPLAN_CHECK_STAGE) $(call layout,flow/check_floorplan.tcl,$(FLOW_DIR)/check_floorplan.log)
+	FLOORPLAN_CHECK_STAGE=$(FLOORPLAN_CHECK_STAGE) FLOORPLAN_CHAIN_SPREAD=$(FLOORPLAN_CHAIN_SPREAD) \
+	  $(call layout,flow/check_floorplan.tcl,$(FLOW_DIR)/check_floorplan.log)
 
 # The check must fail on a macro turned by 90 degrees and on a port moved to the wrong edge, and must
 # say so itself: a crash does not count.
 check-floorplan-selftest: $(FLOW_DIR)/$(FLOORPLAN_CHECK_STAGE).odb
 	@for fault in macro_rotated pin_wrong_edge; do \
 	  log=$(FLOW_DIR)/check_selftest_$$fault.log; \
-	  if CHECK_FAULT=$$fault FLOORPLAN_CHECK_STAGE=$(FLOORPLAN_CHECK_STAGE) $(call layout,flow/check_floorplan.tcl,$$log) > /dev/null 2>&1; then \
+	  if CHECK_FAULT=$$fault FLOORPLAN_CHECK_STAGE=$(FLOORPLAN_CHECK_STAGE) FLOORPLAN_CHAIN_SPREAD=$(FLOORPLAN_CHAIN_SPREAD) $(call layout,flow/check_floorplan.tcl,$$log) > /dev/null 2>&1; then \
 	    echo "check_floorplan passed with the fault $$fault"; exit 1; \
 	  elif grep -q "^CHECK_FLOORPLAN FAIL" $$log && grep -q "^FAULT $$fault planted" $$log; then \
 	    echo "check_floorplan failed on the fault $$fault, as it must"; grep "^FAIL" $$log; \

@@ -196,12 +196,15 @@ foreach bterm [$block getBTerms] {
 }
 check [expr {$high_pins == 0}] "$high_pins signal pins above $top_signal"
 set high_wires 0
+set decoder [odb::dbWireDecoder]
 foreach net [$block getNets] {
     if {[$net isSpecial]} continue
     set wire [$net getWire]
     if {$wire eq "NULL"} continue
-    foreach shape [$wire getShapes] {
-        if {[[$shape getTechLayer] getRoutingLevel] > $top_level} { incr high_wires }
+    $decoder begin $wire
+    while {[set op [$decoder next]] != $odb::dbWireDecoder_END_DECODE} {
+        set layer [$decoder getLayer]
+        if {$layer ne "NULL" && [$layer getRoutingLevel] > $top_level} { incr high_wires }
     }
 }
 check [expr {$high_wires == 0}] "$high_wires signal wire shapes above $top_signal"
@@ -370,9 +373,12 @@ foreach inst [$block getInsts] {
     if {[string match SDFH* [[$inst getMaster] getName]]} { incr scan_flops }
 }
 check [expr {$chain_ok && [dict size $in_chain] == $scan_flops}] "[dict size $in_chain] of $scan_flops scan flops in the chains, each once"
+# The ECO's new flops join the chains nearest to them, so its level allows their number on top.
+set chain_spread [expr {[info exists ::env(FLOORPLAN_CHAIN_SPREAD)] ? $::env(FLOORPLAN_CHAIN_SPREAD) : 1}]
 if {[llength $lengths]} {
     set spread [expr {[tcl::mathfunc::max {*}$lengths] - [tcl::mathfunc::min {*}$lengths]}]
-    check [expr {$spread <= 1}] "core chains balanced: [tcl::mathfunc::min {*}$lengths] to [tcl::mathfunc::max {*}$lengths] flops"
+    check [expr {$spread <= $chain_spread}] "core chains balanced within $chain_spread: [tcl::mathfunc::min {*}$lengths] to\
+        [tcl::mathfunc::max {*}$lengths] flops"
 }
 
 puts "CHECK_FLOORPLAN [expr {$failures ? "FAIL ($failures)" : "PASS"}]"

@@ -32,4 +32,25 @@ $(FLOW_DIR)/eco_patch.tcl: $(ECO_PATCH_DIR)/lds_sequencer_eco.v flow/eco_patch.p
 $(FLOW_DIR)/7_route.odb $(FLOW_DIR)/scan_chains.txt $(FLOW_DIR)/eco_figures.txt &: $(START_DIR)/$(START_STAGE).odb \
 		$(START_DIR)/scan_chains.txt $(FLOW_DIR)/eco_patch.tcl $(STAMPS)/eco.sum
 	START_DIR=$(START_DIR) START_STAGE=$(START_STAGE) $(call layout,flow/eco.tcl,$(FLOW_DIR)/7_route.log)
+
+# TIMING MODELS AGAINST RELEASE 1.0
+# Each committed model of the ECO against release 1.0's, arc by arc at the first point of each table.
+.PHONY: eco-model-delta
+ECO_MODEL_PAIRS := $(foreach mode,func shift,$(foreach corner,ss tt ff,views/capricorn_lds_$(mode)_$(corner).lib \
+                     $(VIEWS_DIR)/capricorn_lds_$(mode)_$(corner).lib))
+
+eco-model-delta: flow/compare_models.py $(ECO_MODEL_PAIRS)
+	@mkdir -p $(HANDOFF_WORK)
+	python3 flow/compare_models.py $(ECO_MODEL_PAIRS) | tee $(HANDOFF_WORK)/model_delta.txt
+
+# INTEGRATION TABLE
+# The scan chains of the ECO's final layout, for the integration notes.
+.PHONY: eco-tables
+eco-tables: doc/integration_eco_chains.rst
+
+doc/integration_eco_chains.rst: $(HANDOFF_STEM).v $(FLOW_DIR)/scan_chains.txt flow/chain_report.py
+	@mkdir -p $(HANDOFF_WORK)
+	python3 flow/chain_report.py --layout 'final layout of run record "Release 1.2"' $(HANDOFF_STEM).v \
+	  $(FLOW_DIR)/scan_chains.txt $@ > $(HANDOFF_WORK)/chains.log || { cat $(HANDOFF_WORK)/chains.log; exit 1; }
+	@tail -1 $(HANDOFF_WORK)/chains.log
 endif

@@ -17,3 +17,5 @@ SIGNOFF_CONFIG := signoff/capricorn_lds_eco.toml
 VIEWS_DIR    ?= views/capricorn_lds_eco
 HANDOFF_NOTES ?= Release 1.2: release 1.0's layout with the sequencer patch of eco/ taken in by the ECO stage.
 FLOORPLAN_CHECK_STAGE := 8_final
+# The 43 new flops join the chains nearest to them, so the chains may differ by that many more.
+FLOORPLAN_CHAIN_SPREAD := 44
