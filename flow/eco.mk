@@ -50,7 +50,8 @@ eco-tables: doc/integration_eco_chains.rst
 
 doc/integration_eco_chains.rst: $(HANDOFF_STEM).v $(FLOW_DIR)/scan_chains.txt flow/chain_report.py
 	@mkdir -p $(HANDOFF_WORK)
-	python3 flow/chain_report.py --layout 'final layout of run record "Release 1.2"' $(HANDOFF_STEM).v \
+	python3 flow/chain_report.py --layout 'final layout of run record "Release 1.2"' \
+	  --target 'make LEVEL=capricorn_lds_eco eco-tables' $(HANDOFF_STEM).v \
 	  $(FLOW_DIR)/scan_chains.txt $@ > $(HANDOFF_WORK)/chains.log || { cat $(HANDOFF_WORK)/chains.log; exit 1; }
 	@tail -1 $(HANDOFF_WORK)/chains.log
 endif
