@@ -176,9 +176,24 @@ A field counts as built while the field banks hold it (`STATE` bits 8 and
 7:6), also after a pass of its frame has ended, cut short or complete. A later
 sof with its index, such as one that restarts the frame, is therefore
 compensated with it again, with the set that the field was built with, and
-the field build of a newer frame waits until that pass ends. The 120 Hz part
-passes such a frame at unity gain and counts it in `EVENTS.UNITY`, an erratum
-of release 1.0.
+the field build of a newer frame waits until that pass ends. Release 1.0 of
+the 120 Hz part passes such a frame at unity gain and counts it in
+`EVENTS.UNITY`, an erratum. Release 1.2, the functional ECO of release 1.0,
+compensates it as the 240 Hz grade does: with the field in the banks and the
+size and normalization that field was built with, for as long as the banks
+hold it. No field build starts while that pass runs, and the frame is not
+counted in `EVENTS.UNITY`.
+
+In release 1.2 no field build starts in the cycle after a pass ends, unity
+passes included, so a build that waits for a pass starts a cycle later than in
+release 1.0. The pixel input asks for a sof offered right behind the last beat
+of a complete frame only in that cycle, so such a sof with the index of the
+field in the banks still finds the field there and is compensated with it, and
+the build then waits for its pass as well. Once a tap frame with the index of
+the field in the banks has been taken, that field is not used again. A pixel
+sof of that index then waits for the new tap frame's field, and passes at
+unity gain (`EVENTS.UNITY`) if that tap frame ends incomplete, also when the
+sof is offered after that end while the banks still hold the older field.
 
 Every sof waits outside the block, with `pix_in_ready` low, until the sequencer
 has decided how its frame is passed: a sof after a complete frame, the first
@@ -197,7 +212,12 @@ free.
 In the 120 Hz part a tap sof is in flight only from the fifth cycle after its
 transfer, so there a pixel sof first offered up to one cycle after the
 transfer of tap sof k passes at unity gain (`EVENTS.UNITY`), and one offered
-two or more cycles after it waits for that tap frame's field.
+two or more cycles after it waits for that tap frame's field. In release 1.2
+this holds also while the banks hold the field of an older tap frame with
+index k, for a pixel sof first offered in the cycle of the transfer or in the
+next one. A pixel sof offered a cycle or more before the transfer is then
+compensated with that older field, and the new tap frame's field build waits
+until that pass ends.
 
 In the 120 Hz part the pixel input looks at each offered beat before it raises
 `pix_in_ready`. Within a frame, ready rises only in the cycle after a beat was
@@ -436,10 +456,27 @@ field builder and link on the power buffer      field builder first, the link ta
 tap sof of frame N+2 and pass N still running   tap held until pass N ends
 pixel sof of a newer frame and an older built   older pass ends as skipped
 field whose pass has not started
-pixel sof with the index of the field in the    240 Hz grade: the frame is compensated
-banks after its pass, and a field build of a    and the field build waits until that pass
-newer frame                                     ends; 120 Hz part: the frame passes at
-                                                unity gain and the build goes ahead
+pixel sof with the index of the field in the    240 Hz grade and release 1.2: the frame
+banks after its pass, and a field build of a    is compensated and the field build waits
+newer frame                                     until that pass ends; release 1.0: the
+                                                frame passes at unity gain and the build
+                                                goes ahead
+end of a pass and a field build waiting for     release 1.2: the build starts a cycle later
+it                                              than in release 1.0, so a same-index sof
+                                                right behind a complete frame is still
+                                                compensated
+pixel sof of a newer frame ending a pass        release 1.2: the older frame is skipped and
+that holds the field build of an older frame    its build dropped; the newer frame and
+                                                every later tap frame get fields of their
+                                                own
+pixel sof with the index of the field in the    release 1.2: held for that tap frame's
+banks, after a tap frame of that index was      field, unity gain if it ends incomplete
+taken
+pixel sof k between frames near the transfer    release 1.2: compensated with the older
+of tap sof k, with an older field of index k    field if first offered a cycle or more
+in the banks                                    before the transfer, unity gain if in that
+                                                cycle or the next, held for the new field
+                                                if later
 core reset and a kernel write in flight         ERROR; the write may or may not be in the
                                                 kernel memory, and a retry writes the same
                                                 word again

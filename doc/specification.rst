@@ -83,6 +83,16 @@ release 1.0:
   term of `pix_in_ready` in the cycle after it. A stall then takes beats on
   its first two edges at most. The port-to-port path is unchanged.
 
+Release 1.2 is a functional ECO of release 1.0 for finding H1. It takes the
+first of these changes into the released part at two lanes, from a patch that
+make applies to a copy of the RTL, so rtl/ still builds release 1.0. A pixel
+sof with the index of the field in the banks, after a pass of that frame has
+run, cut short or complete, is then compensated with that field and the size
+and normalization it was built with, for as long as the banks hold it, and no
+field build starts while that pass runs. Release 1.0 keeps the erratum and
+passes such a frame at unity gain. The other two changes are not needed at two
+lanes, whose pixel input meets the interface's statements of the 120 Hz part.
+
 Arithmetic
 ----------
 
@@ -241,9 +251,9 @@ Frame ownership
   build count as done, and a pixel frame with its index passes at unity gain.
 - A pass ends at its last beat, at an early pixel sof, or as skipped when a
   pixel sof arrives with the index of a newer frame.
-- At four lanes a pass can also read a field whose frame has already passed,
-  while the field banks still hold it. No field build starts while any
-  compensated pass runs.
+- At four lanes, and at two lanes from release 1.2, a pass can also read a
+  field whose frame has already passed, while the field banks still hold it.
+  No field build starts while any compensated pass runs.
 - Solve N waits for field build N-1, so the solver and the field builder never
   share the MAC slices or the kernel memories.
 - The field builder has priority on the power buffer; the link reads it in the
