@@ -43,6 +43,16 @@ eco-model-delta: flow/compare_models.py $(ECO_MODEL_PAIRS)
 	@mkdir -p $(HANDOFF_WORK)
 	python3 flow/compare_models.py $(ECO_MODEL_PAIRS) | tee $(HANDOFF_WORK)/model_delta.txt
 
+# PICTURE
+# The final layout with the new cells in red.
+.PHONY: picture-eco
+picture-eco: doc/layout_eco.png
+
+doc/layout_eco.png: $(START_DIR)/8_final.def $(FLOW_DIR)/8_final.def flow/eco_map.py
+	python3 flow/eco_map.py $(foreach macro,$(MACROS),--lef $(PLATFORM_DIR)/lef/$(macro).lef) $(START_DIR)/8_final.def \
+	  $(FLOW_DIR)/8_final.def $(FLOW_DIR)/eco_map.png
+	convert $(FLOW_DIR)/eco_map.png -resize 800x -colors 64 $@
+
 # INTEGRATION TABLE
 # The scan chains of the ECO's final layout, for the integration notes.
 .PHONY: eco-tables

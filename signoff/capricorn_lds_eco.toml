@@ -16,13 +16,10 @@ gds = "build/eco/flow/8_final.gds"
 
 # START OF THE ECO
 # Release 1.0's final layout as make finish rebuilds it. The clock tree and the logic are left out because the
-# patch's registers join the tree's leaves and its gates join the netlist. Fillers are laid again by the finish
-# stage and are named by row and site, so only those where new cells now stand are gone.
+# patch's registers join the tree's leaves and its gates join the netlist.
 [frozen]
 start = "build/flow/8_final.def"
 keep = ["placement", "pins", "pin_order", "outline", "ports"]
-except = ["FILLER_*"]
-reason = "fillers under the new cells are taken out, and the finish stage lays fill again in the gaps that are left"
 
 # HAND-OFF VIEWS
 [[rebuilt]]
