@@ -14,6 +14,10 @@ PATCH_INPUTS  := $(ECO_PATCH_RTL) $(ECO_PATCH_SDC) tools/synth.tcl
 
 eco-stage: $(FLOW_DIR)/7_route.odb
 
+# Sign-off reads the patched sources and the synthesis of the patched RTL, and make signoff starts the whole run
+# beside the own checks, so both are made with the hand-off views, ahead of them.
+handoff signoff-run signoff-solve: $(ECO_SOURCE_DIR)/rtl/.patched $(ECO_SOURCE_DIR)/tb/.patched $(FLOW_DIR)/1_synth.v
+
 $(ECO_PATCH_DIR)/lds_sequencer_eco.v: DESIGN_TOP := lds_sequencer_eco
 $(ECO_PATCH_DIR)/lds_sequencer_eco.v: FLOW_DIR := $(ECO_PATCH_DIR)
 $(ECO_PATCH_DIR)/lds_sequencer_eco.v: MACROS :=
