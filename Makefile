@@ -153,6 +153,8 @@ include tools/sim.mk
 include tools/equiv.mk
 include tests/scan/scan.mk
 include tests/reset_x/reset_x.mk
+include tests/mutants/mutants.mk
+include tools/equiv_mutants.mk
 include flow/backend.mk
 include flow/check_route.mk
 include flow/handoff.mk

@@ -247,3 +247,19 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flip-flops are swapped in after the floorplan and stitched after global placement"
+
+# THE GRADE'S OWN BENCH
+# The four-lane bench of the grade's top (the testbench notes, "Four-lane testbench") tests the pass where it stands,
+# as the released bench does. It counts in coverage and mutants, but not at a release.
+[[extra_bench]]
+top = "capricorn_lds_240_tb"
+files = ["rtl/capricorn_lds.sv", "rtl/lds_cfg_cdc.sv", "rtl/lds_compute.sv", "rtl/lds_field_builder.sv",
+         "rtl/lds_kernel_cdc.sv", "rtl/lds_laser_link.sv", "rtl/lds_mac_slice.sv", "rtl/lds_regs.sv",
+         "rtl/lds_reset_sync.sv", "rtl/lds_sequencer.sv", "rtl/lds_solver.sv", "rtl/lds_sram_field.sv",
+         "rtl/lds_sram_kernel.sv", "rtl/lds_sram_power.sv", "rtl/lds_sram_stats.sv", "rtl/lds_stats.sv",
+         "rtl/lds_sync.sv", "tb/capricorn_lds_240_tb.sv"]
+plusargs = ["+test=latency_complete", "+test=latency_unity_cut", "+test=latency_restart", "+test=stall_long",
+            "+test=stall_random +seed=1 +ready=50", "+test=stall_random +seed=2 +ready=85", "+test=sof_window",
+            "+test=stall_edges", "+test=sof_window_edges", "+test=reset_solve", "+test=sof_cut", "+test=frame_sizes"]
+defines = {LDS_LANES = "4"}
+timescale = "1ns/1ps"

@@ -1264,10 +1264,22 @@ module capricorn_lds_240_tb;
   // cycles from the first beat of subframe 1, 40 cycles from the edge on
   // which a compensated sof is first offered behind a complete frame, and 40
   // cycles over a unity sof that cuts the frame short.
+  //
+  // Then a frame of 1024 x 16, two windows a line, is cut twice by a sof of
+  // its own index behind the first beat of line 2, which opens a window. That
+  // beat is taken on the first or the second edge of a stall, so it enters
+  // the lanes only when the stall ends, by which time the sof behind it waits
+  // outside, and the frame ends in the cycle after its window is taken. Each
+  // cutting sof is compensated again with the field still in the banks, and
+  // the last pass is whole, with the last cell of the first window in every
+  // line.
+  localparam int CUT_BEATS = 2 * 256 + 1;
+  int cut_waits [2] = '{CUT_BEATS - 2, CUT_BEATS - 3};
+
   task automatic run_stall_edges();
-    watchdog_edges = 80000;
+    watchdog_edges = 160000;
     stall_edges_armed = 1;
-    load_case("stall_edges", 2);
+    load_case("stall_edges", 3);
     write_config(0);
     kernel_load();
     queue_tap(0);
@@ -1296,11 +1308,29 @@ module capricorn_lds_240_tb;
     wait_pass_beats(2, 500);
     stall_output(40);
     wait_all();
-    check_passes(3);
+
+    // two windows a line, cut behind the first beat of line 2
+    write_config(2);
+    queue_tap(2);
+    wait_field(2);
+    for (int cut = 0; cut < $size(cut_waits); cut++)
+      queue_pass(3 + cut, 3, 2, 2, 2, CUT_BEATS);
+    queue_pass(3 + $size(cut_waits), 3, 2, 2, 2);
+    for (int cut = 0; cut < $size(cut_waits); cut++) begin
+      wait_pass_beats(3 + cut, cut_waits[cut]);
+      stall_output(40);
+    end
+    wait_all();
+
+    check_passes(4 + $size(cut_waits));
     check_events(0, 2, 0, 0);
     report_pass(0, "unity sof after reset");
     report_pass(1, "compensated sof behind a complete unity frame, stalled at its port");
     report_pass(2, "unity sof cutting a compensated frame, stalled at its port");
+    for (int cut = 0; cut < $size(cut_waits); cut++)
+      report_pass(3 + cut, $sformatf("1024 x 16 cut behind the first beat of line 2, taken on edge %0d of a stall",
+                                     CUT_BEATS - 1 - cut_waits[cut]));
+    report_pass(3 + $size(cut_waits), "1024 x 16 shown again whole");
   endtask
 
   // The window of G6 as the interface gives it: a pixel sof k first offered
