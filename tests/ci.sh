@@ -98,8 +98,8 @@ finish_step signoff-early
 # The ECO stage takes the patch into the routed layout above (the release starts from the filled one), and the
 # result gets the routed-layout check, equivalence with the patched RTL and the early checks.
 step eco make LEVEL=capricorn_lds_eco eco-stage START_STAGE=7_route
-step eco-route-check make LEVEL=capricorn_lds_eco check-route ROUTE_CHECK_STAGE=7_route
-step eco-equiv make LEVEL=capricorn_lds_eco equiv LAST_STAGE=7_route
+step eco-route-check make LEVEL=capricorn_lds_eco check-route ROUTE_CHECK_STAGE=7_route START_STAGE=7_route
+step eco-equiv make LEVEL=capricorn_lds_eco equiv LAST_STAGE=7_route START_STAGE=7_route
 step signoff-early-eco signoff run signoff/capricorn_lds_eco.toml --early build/eco/flow/7_route.def -j 4 \
   --out "$CI_DIR/signoff-early-eco"
 finish_step signoff-function-eco
