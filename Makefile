@@ -200,7 +200,8 @@ SIGNOFF_DIR  ?= build/signoff
 SIGNOFF_JOBS ?= 4
 # --record renews runs/signoff.csv from the whole run, which the record check compares later runs with.
 SIGNOFF_ARGS ?=
-SIGNOFF_OWN  := check-floorplan check-route clock-report vt-final scan-sim reset-x equiv handoff handoff-check
+SIGNOFF_OWN  := check-floorplan check-route clock-report vt-final scan-sim reset-x equiv handoff handoff-check \
+                $(LEVEL_OWN_CHECKS)
 .PHONY: signoff signoff-run signoff-solve vt-final
 
 # The whole run starts as soon as the layout and the views are built, and the own checks and the solve run go

@@ -73,11 +73,7 @@
       "+test=skip",
       "+test=cut",
       "+test=random_start +seed=1",
-      "+test=latency_restart",
-      "+test=restart_pending",
-      "+test=restart_skip",
-      "+test=restart_superseded",
-      "+test=restart_window"
+      "+test=latency_restart"
     ],
     "timescale": "1ns/1ps"
   },

@@ -30,6 +30,16 @@ built = "build/eco/handoff/capricorn_lds.lef"
 committed = "views/capricorn_lds_eco/capricorn_lds_*.lib"
 built = "build/eco/handoff/capricorn_lds_*.lib"
 
+# RUNS OF THE PATCH'S REVIEW
+# The design's bench holds the twelve runs that a bench may have: the released eleven and the restart run of H1.
+# The runs for the four faults of the patch's review (design review, section "Review of the ECO of release 1.0")
+# come from the same patched bench here; they count in coverage and mutants, and make eco-bench runs all sixteen.
+[[extra_bench]]
+top = "capricorn_lds_tb"
+files = ["build/eco/tb/capricorn_lds_tb.sv"]
+plusargs = ["+test=restart_pending", "+test=restart_skip", "+test=restart_superseded", "+test=restart_window"]
+timescale = "1ns/1ps"
+
 # MODES
 [[mode]]
 name = "func"

@@ -19,3 +19,5 @@ HANDOFF_NOTES ?= Release 1.2: release 1.0's layout with the sequencer patch of e
 FLOORPLAN_CHECK_STAGE := 8_final
 # The 43 new flops join the chains nearest to them, so the chains may differ by that many more.
 FLOORPLAN_CHAIN_SPREAD := 44
+# The sixteen runs of the patched bench, at RTL, beside sign-off's.
+LEVEL_OWN_CHECKS := eco-bench
