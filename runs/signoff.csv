@@ -43,6 +43,28 @@ capricorn_lds_240,setup_slack_ns,0.00723
 capricorn_lds_240,synth_cells,89858
 capricorn_lds_240,timed_endpoints,115719
 capricorn_lds_240,wire_length_um,931301
+capricorn_lds_eco,bench_cycles,151986
+capricorn_lds_eco,bench_pass_end_ns,108308
+capricorn_lds_eco,bench_pass_start_ns,64440
+capricorn_lds_eco,bench_pixel_latency,25
+capricorn_lds_eco,bench_pixels_per_kcycle,2000
+capricorn_lds_eco,bench_solve_cycles,49178
+capricorn_lds_eco,bench_solve_end_ns,62345
+capricorn_lds_eco,bench_solve_start_ns,27231
+capricorn_lds_eco,cell_area_um2,20927.5
+capricorn_lds_eco,core_area_um2,61344.5
+capricorn_lds_eco,die_area_um2,63534.5
+capricorn_lds_eco,die_aspect,1.4
+capricorn_lds_eco,excepted_endpoints,57784
+capricorn_lds_eco,exceptions,19
+capricorn_lds_eco,hold_slack_ns,0.008859
+capricorn_lds_eco,max_delays_ns,0.714
+capricorn_lds_eco,period_ns,0.714
+capricorn_lds_eco,power_mw,116.199
+capricorn_lds_eco,setup_slack_ns,0.003857
+capricorn_lds_eco,synth_cells,114832
+capricorn_lds_eco,timed_endpoints,147716
+capricorn_lds_eco,wire_length_um,1.05847e+06
 lds_pass,bench_cycles,137746
 lds_pass,bench_pass_end_ns,86376
 lds_pass,bench_pass_start_ns,64441
