@@ -357,7 +357,9 @@ it.
      - At four lanes the sequencer grants such a sof compensated with the
        banked field and the settings it was built with, and holds a field
        build until that pass ends. The released part keeps its behaviour as
-       an erratum of release 1.0, since its netlists stay as released.
+       an erratum of release 1.0, since its netlists stay as released, and
+       release 1.2 mends it by an ECO (section "Review of the ECO of
+       release 1.0").
      - grade bench test=latency_restart, and test=stall_long for the held
        field build; the locked bench expects unity in no such case; run
        record "Closure of the 240 Hz grade"
@@ -430,3 +432,118 @@ net that crossed the pass, and two data pins' slew after detailed routing.
 Both were fixed at their causes and checked by the runs of run record
 "Release 1.1", in which every check of both levels passed but sign-off's
 drop at the pass and the own IR sum that adds it, both open on 'tool:' rows.
+
+Review of the ECO of release 1.0
+--------------------------------
+
+Release 1.2 mends erratum H1 in the released part by a functional ECO on
+release 1.0's final layout. Before the patch of the sequencer was final, it
+was reviewed against the interface and the specification at two lanes: a
+restart at several points of a pass, cut short and complete, a new tap frame
+of the same index during the repeated pass, each reset alone in the middle of
+that pass, a frame-size write during it, and the latency bound of every beat.
+Those cases passed but for the four below, each shown by a failing case in a
+scratch bench. Each was fixed in the patch, and each has its own run of the
+patched released bench.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 8 34 34 18
+
+   * - id
+     - severity
+     - failing case
+     - fix
+     - covered by
+   * - E1
+     - serious
+     - A same-index sof offered right behind the last beat of a complete
+       compensated frame passes at unity while a newer frame's field build
+       waits. The pixel input asks for the sof a cycle after the pass ends,
+       and the build starts in that cycle, so the field has left the banks
+       when the sequencer decides.
+     - A waiting field build is held for the cycle after any pass ends. Every
+       such build starts a cycle later than in release 1.0 (96,664 cycles
+       against 96,661 in the bench's test=backpressure).
+     - patched bench test=restart_pending; run record "Release 1.2"
+   * - E2
+     - serious
+     - A sof of a newer frame that cuts the repeated pass skips the frame
+       whose build waits, in the same cycle in which that build starts. The
+       skip marks the build as dropped, the slot is freed during its own
+       build, the next tap frame takes the slot and its field is never
+       built, and the block waits for it until a core reset.
+     - A skip holds the build in its cycle, as a repeated pass does.
+     - patched bench test=restart_skip; run record "Release 1.2"
+   * - E3
+     - moderate
+     - A tap frame with the banked field's index is taken and ends
+       incomplete. A pixel sof of that index is then compensated with the
+       older field, where the interface gives unity for a frame whose tap
+       frame ended incomplete.
+     - Once a tap frame of the field's index is taken, the field is not used
+       again, until the next build.
+     - patched bench test=restart_superseded; run record "Release 1.2"
+   * - E4
+     - minor
+     - A pixel sof first offered 0 or 1 cycles after the transfer of tap sof
+       k is compensated with an older field of index k, where the interface
+       gives unity in that window.
+     - A tap sof that has asked for a free slot keeps the older field of its
+       index from being used again.
+     - patched bench test=restart_window; run record "Release 1.2"
+
+One case of E3 is left open, found by reading the fix and not run: a tap
+frame with the index of the field being built, taken while that build runs,
+does not mark the field as replaced, because the banks hold no field then.
+If that tap frame then ends incomplete, a pixel sof of its index is
+compensated with the field just built. Tap frames of one index come four
+frames apart, while a build takes about 33,000 cycles, so only a stream that
+restarts the tap within a build reaches it.
+
+The 240 Hz grade has the same decision at four lanes, and the reviewed cases
+of E1 to E3 fail there in the same way. Release 1.1 is not rebuilt by this
+work, so the grade keeps them, as the README states.
+
+Findings of the review of release 1.1
+-------------------------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 8 34 34 18
+
+   * - id
+     - severity
+     - finding
+     - fix
+     - covered by
+   * - R1
+     - moderate
+     - The pass's four mutant survivors had no better test, and the top's
+       five were only argued invisible in the testbench notes.
+     - The record's draw had twelve survivors, seven of the pass and five of
+       the top. Four are now killed by runs of the grade's bench, which the
+       pass's configuration counts (29/30 and 18/20), and two are proved to
+       change no output (make mutant-proofs, which fails on three mutants
+       that do). Six stay open: the pass's `pix_out_eol` between beats,
+       which the interface leaves free; two of the pass's control mutants,
+       whose proof found a difference at `EVENTS2` with free inputs not yet
+       shown reachable; the top's `cfg_ack` mutant, which completes a second
+       COMMIT 2.5 ns sooner, within the interface's bound; and two solver
+       mutants whose proof gave no answer in 15 minutes.
+     - sign-off mutants of both levels with `--only mutants`; make
+       mutant-proofs and its self-test; testbench notes, section
+       "Mutants"
+   * - R2
+     - minor
+     - Sign-off's coverage of the same netlists differed between runs, for
+       the top and for the released part.
+     - The top's configuration counts the grade's bench except at a release;
+       the released part's RTL gained assertion counters that synthesis
+       drops. The README names the bench set of every coverage figure.
+     - run record "Causes of the coverage differences"
+   * - R3
+     - minor
+     - The table of runs had no row for run record "Release 1.1".
+     - Row 019 added, and a row for every run of the ECO.
+     - table of runs
