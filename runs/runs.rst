@@ -53,6 +53,11 @@ run  what                            stage reached  WNS (ps)     TNS (ns)  hold 
 020  coverage causes: each part      coverage       -            -         -             -         -          -
      by bench set, RTL of
      52f79b9, ce6a0a4 and 88f79f7
+021  release 1.2: ECO of release     GDS, sign-off  +3.9 (SO)    0.0       +8.9 (SO)     0         0 router,  40,073
+     1.0, make signoff-eco                                                                         0 deck
+     --record at 0d05fa3 and
+     --release at 48edcc5, stopped
+     before its last checks
 ===  ==============================  =============  ===========  ========  ============  ========  =========  ==========
 
 WNS and hold are the flow's own, extracted after detailed routing, except
@@ -68,8 +73,8 @@ checkouts", "Flow timing against sign-off", "Hold buffers at their causes",
 "Closure", "Release 1.0", "Trial synthesis of the 240 Hz grade", "Released
 part unchanged by the grade", "First placement of the 240 Hz grade", "First
 full pass of the 240 Hz grade", "RTL freeze of the 240 Hz grade", "Clean
-build of the 240 Hz grade", "Closure of the 240 Hz grade", "Release 1.1"
-and "Causes of the coverage differences".
+build of the 240 Hz grade", "Closure of the 240 Hz grade", "Release 1.1",
+"Causes of the coverage differences" and "Release 1.2".
 Rows 012 to 019 are the 240 Hz grade's, with the
 figures of each level marked; the areas of row 012 are synthesis's.
 
