@@ -1,4 +1,4 @@
-module capricorn_lds_120_tb;
+module capricorn_lds_ext_tb;
 
   timeunit 1ns;
   timeprecision 1ps;
@@ -2742,7 +2742,7 @@ module capricorn_lds_120_tb;
     ahb_hburst = 3'b000;
     ahb_hprot = 4'b0011;
     ahb_hwdata = '0;
-    $display("capricorn_lds_120_tb: test %s, core period %0.3f ns, fabric period %0.3f ns, seed %0d",
+    $display("capricorn_lds_ext_tb: test %s, core period %0.3f ns, fabric period %0.3f ns, seed %0d",
              test_name, core_period, fabric_period, seed);
     if (test_name != "random_start")
       start_resets();
