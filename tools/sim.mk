@@ -11,3 +11,6 @@ sim_include = -I $(1)
 SIM_CELL_OPTIONS = -nospecify
 
 TOOL_VERSIONS += ; poppy --version
+
+# $(call sim_define,NAME=VALUE)
+sim_define = -D $(1)
