@@ -153,15 +153,13 @@ include tools/sim.mk
 include tools/equiv.mk
 include tests/scan/scan.mk
 include tests/reset_x/reset_x.mk
+include tests/ext/ext.mk
 include tests/mutants/mutants.mk
 include tools/equiv_mutants.mk
 include flow/backend.mk
 include flow/check_route.mk
 include flow/handoff.mk
 include flow/grade.mk
-include flow/eco_sources.mk
-include flow/eco.mk
--include tests/eco/eco.mk
 
 # TESTBENCH
 # The bench's eleven runs, as sign-off runs them, and the long run on one 3840 x 2160 frame, which is not one of
@@ -302,16 +300,6 @@ signoff-240:
 	  echo "=== $$level"; grep -v '^ *note: survivor' $(GRADE_SIGNOFF_DIR)/$$level*.log | tail -40; done; \
 	if [ -n "$$failed" ]; then echo "make signoff-240: failed:$$failed"; exit 1; fi; \
 	echo "make signoff-240: every step passed"
-
-# SIGN-OFF OF THE ECO (RELEASE 1.2)
-# Builds release 1.0 to its final layout, takes the patch into it, and signs the result off with its own checks,
-# as make signoff does for the released part.
-.PHONY: signoff-eco
-
-signoff-eco:
-	@echo "=== build of release 1.0"; \
-	$(MAKE) --no-print-directory LEVEL=capricorn_lds finish || { echo "make signoff-eco: failed: release 1.0 build"; exit 1; }; \
-	$(MAKE) --no-print-directory LEVEL=capricorn_lds_eco signoff || { echo "make signoff-eco: failed"; exit 1; }
 
 # CONTINUOUS INTEGRATION
 # The README's test command; tests/ci.sh lists the steps.

@@ -22,6 +22,16 @@ built = "build/handoff/capricorn_lds.lef"
 committed = "views/capricorn_lds_*.lib"
 built = "build/handoff/capricorn_lds_*.lib"
 
+# THE EXTENDED BENCH
+# The project's runs beyond the released eleven (the testbench notes, "Restart runs" and "Runs of the faults of
+# releases 1.1 and 1.2"). They count in coverage and mutants, but not at a release.
+[[extra_bench]]
+top = "capricorn_lds_ext_tb"
+files = ["tb/capricorn_lds_ext_tb.sv"]
+plusargs = ["+test=latency_restart", "+test=restart_pending", "+test=restart_skip", "+test=restart_superseded",
+            "+test=restart_window"]
+timescale = "1ns/1ps"
+
 # MODES
 [[mode]]
 name = "func"

@@ -55,11 +55,6 @@ step model python3 model/test_lds_model.py
 start_step signoff-function signoff run signoff/capricorn_lds.toml --only lock,design,bench,mutants -j 4 \
   --out "$CI_DIR/signoff-function"
 
-# ECO OF RELEASE 1.0: PATCHED SOURCES AND SIGN-OFF FUNCTION CHECKS
-step eco-sources make eco-sources
-start_step signoff-function-eco signoff run signoff/capricorn_lds_eco.toml --only lock,design,bench,mutants -j 2 \
-  --out "$CI_DIR/signoff-function-eco"
-
 # 240 HZ GRADE: SIGN-OFF FUNCTION CHECKS AND BOTH LEVELS TO DETAILED ROUTING
 # The top reads the pass's committed views, so both levels route side by side with the released part.
 GRADE_VIEWS=(PASS_LEF=views/lds_pass.lef PASS_LIB_SS=views/lds_pass_func_ss.lib PASS_LIB_TT=views/lds_pass_func_tt.lib
@@ -93,16 +88,6 @@ step equiv make equiv LAST_STAGE=7_route
 
 finish_step signoff-function
 finish_step signoff-early
-
-# ECO OF RELEASE 1.0 ON THE ROUTED LAYOUT
-# The ECO stage takes the patch into the routed layout above (the release starts from the filled one), and the
-# result gets the routed-layout check, equivalence with the patched RTL and the early checks.
-step eco make LEVEL=capricorn_lds_eco eco-stage START_STAGE=7_route
-step eco-route-check make LEVEL=capricorn_lds_eco check-route ROUTE_CHECK_STAGE=7_route START_STAGE=7_route
-step eco-equiv make LEVEL=capricorn_lds_eco equiv LAST_STAGE=7_route START_STAGE=7_route
-step signoff-early-eco signoff run signoff/capricorn_lds_eco.toml --early build/eco/flow/7_route.def -j 4 \
-  --out "$CI_DIR/signoff-early-eco"
-finish_step signoff-function-eco
 
 # 240 HZ GRADE: ROUTED-LAYOUT CHECKS, EARLY CHECKS AND EQUIVALENCE OF EACH LEVEL
 finish_step flow-pass
