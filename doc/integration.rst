@@ -163,9 +163,11 @@ reset           minimum low time       ports while the reset is low
 `core_rst_n`    16 `core_clk` cycles   `stat_ready` and `pix_in_ready` low from
                 with both clocks       one cycle before the logic enters reset,
                 running                and `pix_out_valid` and `laser_valid` low
-`fabric_rst_n`  8 `fabric_clk` cycles  `ahb_hreadyout` high and every transfer
-                with both clocks       ignored
-                running
+`fabric_rst_n`  8 `fabric_clk` cycles  a transfer on one of the first three
+                with both clocks       `fabric_clk` edges after the pin falls
+                running                may act or be abandoned, and from the
+                                       fourth edge `ahb_hreadyout` is high and
+                                       every transfer ignored
 ==============  =====================  =========================================
 
 - A reset ends three cycles of its clock after its pin rises. From the next
@@ -195,8 +197,11 @@ Streams
 - The frame-buffer writer and reader number their buffers with the same 2-bit
   frame index, and the block pairs each pixel frame with its tap frame by that
   index.
-- The tap is held (`stat_ready` low) only at a frame start while the frame two
-  back still owns its buffers. In normal operation this never happens.
+- The tap is held (`stat_ready` low) while the frame two back still owns its
+  buffers, at a frame start and ahead of a frame's last beat. It is also held
+  after a sof that cuts a frame short, until the cut frame's statistics are
+  written, and for up to three cycles at every third sof once frames follow
+  each other with no idle cycle (interface, "Statistics tap").
 - The pixel input is held at a frame start until that frame's field is built,
   at most 100,000 cycles after the last tap beat.
 - The laser driver applies each set of zone powers when the pixel frame with

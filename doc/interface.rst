@@ -121,10 +121,10 @@ therefore has W x H / 2 beats. A pixel is 36 bits with R in [35:24], G in
   is the subframe of the beat. `frame` is the same on every beat of a frame.
 - The block positions every beat by counting from the last sof with its own
   configuration. `eol` and `sub` are compared with the count, and a mismatch
-  is counted in `EVENTS.FORMAT` but changes nothing else.
+  is counted in `EVENTS2.FORMAT` but changes nothing else.
 - A frame ends after W x H / 2 beats, or at an earlier sof, which starts the
   next frame. Beats after the end and before the next sof are taken and
-  dropped (counted in `EVENTS.DROPPED`).
+  dropped (counted in `EVENTS2.DROPPED`).
 - After a core reset, each input port takes and drops beats until the first
   sof. These beats are not counted.
 
@@ -134,12 +134,21 @@ Statistics tap
 The tap takes one beat per cycle at full rate. `stat_ready` is low only:
 
 - from one cycle before the core domain enters reset until it leaves it;
-- on a sof beat while the buffers of the frame two tap frames back are still
-  owned (see "Frame ownership" in the specification): a slow pixel output or
-  laser link pushes back to the tap, and no buffer is overwritten. After the
+- at a sof while the buffers of the frame two tap frames back are still owned
+  (see "Frame ownership" in the specification), so that a slow pixel output or
+  laser link pushes back to the tap and no buffer is overwritten. After the
   last beat of a complete frame `stat_ready` falls before the next sof is
-  offered. A sof that cuts a frame short is taken, and `stat_ready` falls two
-  to three cycles later while that beat waits inside.
+  offered. While that slot is owned it also falls ahead of a frame's last
+  beat, so a last beat offered after an idle cycle can wait one cycle;
+- after a sof that cuts a frame short, which waits inside until the cut
+  frame's statistics are written. The sof and up to seven more beats are
+  taken, and `stat_ready` then stays low for at most 46 cycles (40 when no
+  further sof is among those beats), or until the new frame's slot is free if
+  that is later;
+- for up to three cycles at a sof when frames follow each other with no idle
+  cycle. The collector spends two cycles on a sof and one on every other beat,
+  so without idle cycles its beat queue gains a beat at every frame start, and
+  once the queue has filled `stat_ready` falls at every third sof.
 
 A tap frame that ends before its W x H / 2 beats (early sof) is incomplete. It
 is counted in `EVENTS.INCOMPLETE`, not solved, and its frame index gets no
@@ -164,6 +173,10 @@ its solve or field build pending or running     low) until the field is built;
 no complete tap frame with index k in flight    frame passed at unity gain,
                                                 `EVENTS.UNITY` counted
 =============================================  ===================================
+
+The newest tap frame with index k decides. A pixel sof waits for that frame's
+field, also while an older tap frame with index k is pending or after one has
+ended incomplete, and passes at unity gain if the newest ends incomplete.
 
 A pixel sof whose index is that of a newer tap frame than the one whose field
 is built ends the older frame's pass as skipped (`EVENTS.SKIPPED`), so that its
@@ -238,7 +251,9 @@ in the same cycle:
 
 - The registered term is high while the input buffer can take two more beats,
   between frames, and within a frame until its last beat (W x H / 2 beats) is
-  taken. It falls within two cycles of `pix_out_ready` falling, so the source
+  taken. It also falls for one cycle when a frame's last beat is offered after
+  an idle cycle, and for the two cycles after a frame's last beat is taken.
+  It falls within two cycles of `pix_out_ready` falling, so the source
   stalls and no beat is lost. The two cycles count from the first rising edge
   at which `pix_out_valid` is high and `pix_out_ready` low: beats, sof beats
   included, can be taken on that edge and the next one, and on no later edge
@@ -251,7 +266,8 @@ in the same cycle:
   of the field. Taking the sof clears every flag, so no other sof is taken
   until that frame ends.
 - Between frames and after a reset, beats that are not a sof are taken and
-  dropped at full rate.
+  dropped at full rate, between frames from the third cycle after the last
+  beat of the frame before is taken.
 
 A compensated sof is then taken about 18 cycles after it is first offered
 between frames, a unity sof about 6 cycles after. It and the beats of line 0
@@ -284,7 +300,9 @@ bits      content
 ========  ========================================
 
 The driver applies a set when the pixel frame with the same index is shown. An
-incomplete tap frame sends no set. Sets leave in tap frame order.
+incomplete tap frame sends no set. Sets leave in tap frame order. A frame
+passed at unity gain has no set of its own, and the driver keeps the set it
+applied last.
 
 Registers
 ---------
@@ -293,7 +311,8 @@ The registers are on `fabric_clk`, behind the AHB-Lite port. Only word accesses
 are legal. A transfer with `hsize` other than word, to an address outside the
 map, a write to a read-only register, or a write whose value is outside the
 register's range gets an ERROR response and changes nothing. Reads of
-write-only registers return 0.
+write-only registers return 0. Bits outside the fields are ignored on write
+and read 0.
 
 Configuration registers are staged: a write changes the staged value, and a
 write to `COMMIT` makes the staged set the committed set. Reads return the
@@ -333,13 +352,19 @@ bits    content
 [1]     kernel load granted
 [3:2]   frame index of the last complete tap frame
 [5:4]   frame index of the last solved frame
-[7:6]   frame index of the field in the field banks
+[7:6]   frame index of the last built field, valid only while [8] is 1
 [8]     field banks hold a built field
 ======  =========================================================
 
+After a core reset [3:2], [5:4] and [7:6] read 0 until the first complete tap
+frame, solve and field build.
+
 `EVENTS` counts, each saturating at 255 and cleared by a core reset:
 [7:0] INCOMPLETE tap frames, [15:8] UNITY pixel frames, [23:16] SKIPPED pixel
-frames, [31:24] kernel writes REJECTED.
+frames, [31:24] kernel writes REJECTED. REJECTED counts the `KERNEL` word
+writes that the core refuses because no load is granted. Transfers of a wrong
+size are bus errors and are not counted. `EVENTS2` counts in the same way, and
+FORMAT counts each beat whose eol or sub is wrong once.
 
 Configuration capture
 ~~~~~~~~~~~~~~~~~~~~~
@@ -365,7 +390,11 @@ A kernel load is bracketed by `KERNEL_CTRL.OPEN` and `KERNEL_CTRL.COMMIT`:
 1. Software writes `KERNEL_CTRL.OPEN`. The core grants the load at the first
    cycle where no solve or field build runs, no complete tap frame waits for
    its solve, and no frame has been solved without its field being built.
-   Software polls `KERNEL_CTRL` bit 1.
+   Software polls `KERNEL_CTRL` bit 1. A tap frame counts as complete only
+   once its last statistics are written, 40 to 44 core cycles after its last
+   beat is taken. A frame whose statistics are still being written when the
+   OPEN reaches the core is solved after the load, with the new kernels, and
+   its set and field wait for the COMMIT.
 2. While the load is granted no solve starts, so every frame is solved and
    built with one kernel. Tap frames are still collected, and their solves
    wait for the commit.
@@ -377,11 +406,14 @@ A kernel load is bracketed by `KERNEL_CTRL.OPEN` and `KERNEL_CTRL.COMMIT`:
 
 A write with both bits set commits. `KERNEL_CTRL` bit 1 reads the grant as
 synchronized into the fabric domain, so it can read 1 for a few cycles after
-COMMIT. An OPEN written while the core is in reset is kept and starts a new
-load once the core leaves reset.
+COMMIT.
 
-A core reset ends a granted load; writes after it get ERROR until software opens
-a new load.
+A core reset ends a granted load. An OPEN that is still set when the core
+enters reset is cleared, granted or not, so writes after the reset get ERROR
+until software opens a new load. An OPEN written after that is kept and starts
+a new load once the core leaves reset. A fabric reset ends a granted load as
+`KERNEL_CTRL.COMMIT` does. The kernel memories keep the words written before
+it, so software must load the kernels again.
 
 Reads of the `KERNEL` window return 0. Kernels are not reset; they must be
 loaded after power-up.
@@ -421,8 +453,10 @@ gated flip-flop (clock gates are open during reset), and the other domain's
 synchronizers seeing the reset. When both resets are asserted, their order is
 free.
 
-- During a reset of its domain no port accepts a transfer. The AHB port
-  ignores every transfer while `fabric_rst_n` is low, with `hreadyout` high.
+- During a reset of its domain no port accepts a transfer. A transfer whose
+  address phase falls on one of the first three `fabric_clk` edges after
+  `fabric_rst_n` falls may act or be abandoned. From the fourth edge the AHB
+  port ignores transfers, with `hreadyout` high, until the reset ends.
 - A transfer between the domains that a reset of one side interrupts ends, at
   worst, in one repeated identical transfer. A kernel write answered OKAY is
   always in the kernel memory. A kernel write in flight at a core reset is
@@ -446,7 +480,11 @@ kernel write and a solve start                  cannot meet: no solve starts whi
                                                 is granted, and writes outside a granted
                                                 load get ERROR
 `KERNEL_CTRL.OPEN` and a tap frame ending       grant waits for that frame's solve and
-                                                field build; the tap frame is not held
+                                                field build if its last statistics are
+                                                written when the OPEN reaches the core;
+                                                otherwise the frame is solved after the
+                                                load, with the new kernels; the tap frame
+                                                is not held
 solve and field build on the MAC slices and     never together: a solve starts only after
 kernel memories                                 the previous frame's field build is done
 collector's last statistics write and the       the solve starts after that write
