@@ -7,7 +7,7 @@ module lds_cfg_cdc
   input  logic        fabric_rst,
   input  cfg_t        cfg_staged,
   input  logic        cfg_commit,         // staged set becomes the committed set
-  output logic        cfg_busy,           // a transfer to the core is in progress
+  output logic        cfg_busy,           // a transfer to the core starts or is in progress
   output logic        core_in_reset,
   output logic [8:0]  status_state,
   output logic [31:0] status_events,
@@ -45,9 +45,11 @@ module lds_cfg_cdc
     fabric_reset_level <= fabric_rst;
   end
 
+  // This synchronizer ignores the fabric's reset, so core_in_reset follows the
+  // core from the first cycle after a fabric reset. Both stages fill during it.
   lds_sync u_core_reset_sync (
     .clk (fabric_clk),
-    .rst (fabric_rst),
+    .rst (1'b0),
     .d   (core_reset_level),
     .q   (core_in_reset)
   );
@@ -112,7 +114,13 @@ module lds_cfg_cdc
     end
   end
 
-  assign cfg_busy = cfg_request | cfg_ack_seen;
+  // With cfg_start high a transfer of the pending set or for the core's own
+  // request starts at the next edge. A COMMIT waits in this cycle too, because
+  // its set would otherwise be loaded after the request is up and never sent.
+  logic cfg_start;
+
+  assign cfg_start = !core_in_reset & (cfg_pending | cfg_want_seen);
+  assign cfg_busy = cfg_request | cfg_ack_seen | cfg_start;
 
   // CONFIGURATION, CORE SIDE
   logic cfg_request_seen;
@@ -234,7 +242,9 @@ module lds_cfg_cdc
   assign checks_on = checks_reset_edges == 3'd4;
 
   // ASSERTIONS
-  assert property (@(posedge fabric_clk) disable iff (!checks_on || fabric_rst !== 1'b0) cfg_commit |-> !cfg_busy)
+  assert property (@(posedge fabric_clk) disable iff (!checks_on || fabric_rst !== 1'b0) cfg_commit |-> !(cfg_request || cfg_ack_seen))
     else $error("lds_cfg_cdc: commit while the committed set is being sent");
+  assert property (@(posedge fabric_clk) disable iff (!checks_on || fabric_rst !== 1'b0) (cfg_request && $past(cfg_request)) |-> cfg_hold == $past(cfg_hold))
+    else $error("lds_cfg_cdc: committed set changed while the core may take it");
 
 endmodule
