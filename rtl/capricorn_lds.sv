@@ -202,6 +202,8 @@ module capricorn_lds
   // SEQUENCER
   logic       tap_sof_request;
   logic [1:0] tap_sof_frame;
+  logic       tap_sof_queued;
+  logic [1:0] tap_queued_frame;
   cfg_t       tap_cfg;
   logic       tap_sof_grant;
   logic       tap_slot;
@@ -239,6 +241,8 @@ module capricorn_lds
     .cfg_live           (cfg_live),
     .tap_sof_request    (tap_sof_request),
     .tap_sof_frame      (tap_sof_frame),
+    .tap_sof_queued     (tap_sof_queued),
+    .tap_queued_frame   (tap_queued_frame),
     .tap_cfg            (tap_cfg),
     .tap_sof_grant      (tap_sof_grant),
     .tap_slot           (tap_slot),
@@ -297,6 +301,8 @@ module capricorn_lds
     .cfg_live           (cfg_live),
     .tap_sof_request    (tap_sof_request),
     .tap_sof_frame      (tap_sof_frame),
+    .tap_sof_queued     (tap_sof_queued),
+    .tap_queued_frame   (tap_queued_frame),
     .tap_cfg            (tap_cfg),
     .tap_sof_grant      (tap_sof_grant),
     .tap_slot           (tap_slot),

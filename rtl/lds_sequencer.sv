@@ -11,6 +11,8 @@ module lds_sequencer
   // TAP
   input  logic        tap_sof_request,
   input  logic [1:0]  tap_sof_frame,
+  input  logic        tap_sof_queued,     // a sof waits in the collector
+  input  logic [1:0]  tap_queued_frame,   // index of the oldest such sof
   input  cfg_t        tap_cfg,
   output logic        tap_sof_grant,
   output logic        tap_slot,
@@ -147,98 +149,111 @@ module lds_sequencer
   assign link_ready = ~link_running & (unlinked[older_slot] | unlinked[newest_slot]);
 
   // PASS DECISION
-  logic match [2];
+  logic newest_match;       // the latest tap frame has the sof's index
+  logic older_match;
+  logic newest_open;        // not yet shown
+  logic older_open;
   logic pass_target;
-  logic pass_any_match;
+  logic pass_pending;
   logic pass_decide;
   logic pass_skip;
+  logic tap_queued_free;
+  logic tap_seen;
+  logic tap_in_flight;
+  logic tap_window;         // seen, not yet in flight
+  logic field_superseded;   // a newer tap frame of the field's index was taken
+  logic build_superseded;
+  logic field_again;
   logic pass_grant_field;
   logic pass_grant_unity;
-  logic pass_grant_again;    // compensated with the field still in the banks
+  logic pass_grant_again;   // compensated with the field still in the banks
+  logic pass_again;
+  logic pass_ending;
   logic skip_build_pending;
   logic build_hold;
   logic start_build;
 
-  // A tap frame still in collection counts as in flight, because its last
-  // statistics writes trail its last beat. If it ends incomplete its slot is
-  // freed and the waiting pixel frame then passes at unity.
-  always_comb begin
-    for (int b = 0; b < 2; b++) begin
-      match[b] = slot_busy[b] & ~slot_passed[b] & (slot_index[b] == pass_sof_frame);
+  // The newest tap frame of an index decides for a pixel sof of that index:
+  // a queued tap sof once it is in flight, else the latest tap frame taken,
+  // also after it ended incomplete and freed its slot, else the frame in the
+  // older slot. Only the latest tap frame can be newer than the older slot's,
+  // since a third one needs that slot. A tap frame still in collection counts
+  // as in flight, because its last statistics writes trail its last beat.
+  assign newest_match = slot_index[newest_slot] == pass_sof_frame;
+  assign older_match = slot_busy[older_slot] & (slot_index[older_slot] == pass_sof_frame) & ~newest_match;
+  assign newest_open = newest_match & slot_busy[newest_slot] & ~slot_passed[newest_slot];
+  assign older_open = older_match & ~slot_passed[older_slot];
+  assign pass_target = older_open ? older_slot : newest_slot;
+  assign pass_pending = newest_open | older_open;
+
+  // A queued sof's slot is the next one, so the older slot is free whenever
+  // it counts, and no skip can meet it.
+  assign tap_queued_free = tap_sof_queued & ~slot_busy[next_slot];
+  assign tap_seen = tap_queued_free & (tap_queued_frame == pass_sof_frame);
+
+  // TAP WINDOW
+  // At four lanes a queued sof with a free slot is in flight at once, from
+  // the third cycle after its transfer. At two lanes it is in flight from its
+  // third cycle with the slot free. Before that it only keeps the older field
+  // of its index in the banks from being used again, so a pixel sof of that
+  // index with no pending frame passes at unity.
+  if (LANES == 4) begin : gen_window_grade
+    assign tap_in_flight = tap_seen;
+    assign tap_window = 1'b0;
+  end else begin : gen_window_released
+    logic [1:0] queued_age;
+
+    always_ff @(posedge clk) begin
+      if (rst || tap_take || !tap_queued_free) begin
+        queued_age <= '0;
+      end else if (!queued_age[1]) begin
+        queued_age <= queued_age + 2'd1;
+      end
+    end
+
+    assign tap_in_flight = tap_seen & queued_age[1];
+    assign tap_window = tap_seen & ~queued_age[1];
+  end
+
+  // GRANTS
+  assign field_again = field_valid & ~field_superseded & (field_index == pass_sof_frame);
+  assign pass_decide = pass_sof_request & ~pass_active & ~pass_sof_grant;
+  assign pass_skip = pass_decide & newest_match & slot_busy[older_slot] & ~slot_passed[older_slot];
+  assign pass_grant_field = pass_decide & ~tap_in_flight & pass_pending & slot_built[pass_target] & field_valid & (field_slot == pass_target);
+  assign pass_grant_again = pass_decide & ~tap_seen & ~pass_pending & field_again;
+  assign pass_grant_unity = pass_decide & ~tap_in_flight & ~pass_pending & (tap_window | ~field_again);
+  assign skip_build_pending = ~slot_built[older_slot] & ~(build_running & (compute_slot == older_slot));
+
+  // The pixel input asks for a sof a cycle after the pass ends, so a waiting
+  // build is held for that cycle, and for a skip, whose dropped build must
+  // not start beside it.
+  assign build_hold = pass_grant_again | (pass_active & pass_again) | pass_ending | pass_skip;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      pass_again <= 1'b0;
+      pass_ending <= 1'b0;
+    end else begin
+      pass_ending <= pass_done & pass_active;
+      if (pass_grant_field || pass_grant_unity || pass_grant_again) begin
+        pass_again <= pass_grant_again;
+      end
     end
   end
 
-  assign pass_target = match[older_slot] ? older_slot : newest_slot;
-  assign pass_any_match = match[older_slot] | match[newest_slot];
-  assign pass_decide = pass_sof_request & ~pass_active & ~pass_sof_grant;
-  assign pass_skip = pass_decide & ~match[older_slot] & match[newest_slot] & slot_busy[older_slot] & ~slot_passed[older_slot];
-  assign pass_grant_field = pass_decide & pass_any_match & ~pass_skip & slot_built[pass_target] & field_valid & (field_slot == pass_target);
-  assign skip_build_pending = ~slot_built[older_slot] & ~(build_running & (compute_slot == older_slot));
+  // FIELD SUPERSEDED
+  // A field is built after a newer tap frame of its index was taken when its
+  // slot is the older one, or when that frame is taken as the build ends.
+  assign build_superseded = ((compute_slot == older_slot) & (slot_index[newest_slot] == slot_index[compute_slot]))
+                          | (tap_take & (tap_sof_frame == slot_index[compute_slot]));
 
-  // At four lanes a tap sof counts as in flight from the cycle in which the
-  // collector requests its slot, once that slot is free, and a frame whose
-  // pass has run, cut short or complete, is compensated again while its field
-  // is in the banks. A field build then waits until that pass ends. At two
-  // lanes only the repeat is taken over, and a sof's window stays as in
-  // release 1.0, whose pixel input meets it.
-  if (LANES == 4) begin : gen_decide_grade
-    logic tap_in_flight;
-    logic field_again;
-    logic pass_again;
-
-    assign tap_in_flight = tap_sof_request & ~slot_busy[next_slot] & (tap_sof_frame == pass_sof_frame);
-    assign field_again = field_valid & (field_index == pass_sof_frame);
-    assign pass_grant_unity = pass_decide & ~pass_any_match & ~tap_in_flight & ~field_again;
-    assign pass_grant_again = pass_decide & ~pass_any_match & ~tap_in_flight & field_again;
-    assign build_hold = pass_grant_again | (pass_active & pass_again);
-
-    always_ff @(posedge clk) begin
-      if (rst) begin
-        pass_again <= 1'b0;
-      end else if (pass_grant_field || pass_grant_unity || pass_grant_again) begin
-        pass_again <= pass_grant_again;
-      end
-    end
-  end else begin : gen_decide_released
-    logic tap_window;
-    logic field_superseded;
-    logic field_again;
-    logic pass_again;
-    logic pass_ending;
-
-    // A tap sof that has asked for a free slot keeps its index's older field
-    // from being used again, as does a tap frame of that index once taken, so
-    // that such pixel frames pass at unity as in release 1.0.
-    assign tap_window = tap_sof_request & ~slot_busy[next_slot] & (tap_sof_frame == pass_sof_frame);
-    assign field_again = field_valid & ~field_superseded & (field_index == pass_sof_frame) & ~tap_window;
-    assign pass_grant_unity = pass_decide & ~pass_any_match & ~field_again;
-    assign pass_grant_again = pass_decide & ~pass_any_match & field_again;
-
-    // The pixel input asks for a sof a cycle after the pass ends, so a waiting
-    // build is held for that cycle, and for a skip, whose dropped build must
-    // not start beside it.
-    assign build_hold = pass_grant_again | (pass_active & pass_again) | pass_ending | pass_skip;
-
-    always_ff @(posedge clk) begin
-      if (rst) begin
-        pass_again <= 1'b0;
-      end else if (pass_grant_field || pass_grant_unity || pass_grant_again) begin
-        pass_again <= pass_grant_again;
-      end
-    end
-
-    always_ff @(posedge clk) begin
-      if (rst) begin
-        pass_ending <= 1'b0;
-        field_superseded <= 1'b0;
-      end else begin
-        pass_ending <= pass_done & pass_active;
-        if (start_build || (build_done && build_running)) begin
-          field_superseded <= 1'b0;
-        end else if (tap_take && field_valid && tap_sof_frame == field_index) begin
-          field_superseded <= 1'b1;
-        end
-      end
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      field_superseded <= 1'b0;
+    end else if (build_done && build_running) begin
+      field_superseded <= build_superseded;
+    end else if (tap_take && tap_sof_frame == field_index) begin
+      field_superseded <= 1'b1;
     end
   end
 
@@ -286,8 +301,9 @@ module lds_sequencer
         build_running <= 1'b0;
       end
 
-      // A held build takes its slot and set as release 1.0 did, because
-      // nothing reads them before a solve or build runs.
+      // A held build takes its slot and set already, since nothing reads them
+      // before a solve or build runs. The pass decision then stays off their
+      // enables.
       if (build_ready) begin
         compute_slot <= build_slot;
       end
@@ -523,5 +539,10 @@ module lds_sequencer
   pass_done_expected: assert property (@(posedge clk) disable iff (!checks_on || rst !== 1'b0) pass_done |-> pass_active);
   build_banks_free: assert property (@(posedge clk) disable iff (!checks_on || rst !== 1'b0) start_build |-> !pass_active || pass_unity);
   tap_done_owned: assert property (@(posedge clk) disable iff (!checks_on || rst !== 1'b0) tap_frame_done |-> slot_busy[tap_done_slot] && !slot_complete[tap_done_slot]);
+  tap_queued_head: assert property (@(posedge clk) disable iff (!checks_on || rst !== 1'b0) tap_sof_request |-> tap_sof_queued && tap_queued_frame == tap_sof_frame);
+  pass_grant_single: assert property (@(posedge clk) disable iff (!checks_on || rst !== 1'b0) $onehot0({pass_grant_field, pass_grant_unity, pass_grant_again}));
+  skip_no_build: assert property (@(posedge clk) disable iff (!checks_on || rst !== 1'b0) pass_skip |-> !start_build && !pass_grant_field && !tap_seen);
+  field_newest: assert property (@(posedge clk) disable iff (!checks_on || rst !== 1'b0) pass_grant_field |-> !(pass_target == older_slot && newest_match));
+  again_newest: assert property (@(posedge clk) disable iff (!checks_on || rst !== 1'b0) pass_grant_again |-> !(slot_busy[newest_slot] && newest_match && field_slot != newest_slot) && !(older_match && field_slot != older_slot));
 
 endmodule

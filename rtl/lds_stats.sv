@@ -21,6 +21,8 @@ module lds_stats
   // SEQUENCER
   output logic         tap_sof_request,
   output logic [1:0]   tap_sof_frame,
+  output logic         tap_sof_queued,
+  output logic [1:0]   tap_queued_frame,
   output cfg_t         tap_cfg,
   input  logic         tap_sof_grant,
   input  logic         tap_slot,
@@ -325,6 +327,39 @@ module lds_stats
       pending_sofs <= pending_after_pop + {3'd0, beat_start};
     end
   end
+
+  // QUEUED SOFS
+  // A sof that cuts a frame short waits in the queue while the cut frame's
+  // statistics drain, and the sequencer must count it as in flight from its
+  // entry, so the indices of the queued sofs are kept in order beside it.
+  logic [1:0] sof_frames [FIFO_DEPTH];
+  logic [2:0] sof_write;
+  logic [2:0] sof_read;
+  logic [3:0] sof_count;
+  logic       sof_push;
+
+  assign sof_push = queue_push & class_sof;
+
+  always_ff @(posedge clk) begin
+    if (sof_push) begin
+      sof_frames[sof_write] <= class_frame;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      sof_write <= '0;
+      sof_read <= '0;
+      sof_count <= '0;
+    end else begin
+      sof_write <= sof_write + {2'd0, sof_push};
+      sof_read <= sof_read + {2'd0, pop_sof};
+      sof_count <= sof_count + {3'd0, sof_push} - {3'd0, pop_sof};
+    end
+  end
+
+  assign tap_sof_queued = (sof_count != 4'd0);
+  assign tap_queued_frame = sof_frames[sof_read];
 
   // TAP READY
   // The next beat after a frame's last one should be a sof. When the slot it
@@ -692,6 +727,8 @@ module lds_stats
   // CHECKS
   queue_no_overflow: assert property (@(posedge clk) disable iff (!checks_on || rst !== 1'b0) !(queue_push && !queue_pop && queue_count == 4'(FIFO_DEPTH)));
   idle_head_is_sof: assert property (@(posedge clk) disable iff (!checks_on || rst !== 1'b0) !((collect_state == COLLECT_IDLE) && head_valid && !head.sof));
+  sof_queue_no_overflow: assert property (@(posedge clk) disable iff (!checks_on || rst !== 1'b0) !(sof_push && !pop_sof && sof_count == 4'(FIFO_DEPTH)));
+  sof_popped_queued: assert property (@(posedge clk) disable iff (!checks_on || rst !== 1'b0) pop_sof |-> tap_sof_queued && tap_queued_frame == head.frame);
   shadow_not_overrun: assert property (@(posedge clk) disable iff (!checks_on || rst !== 1'b0) !(shadow_load && read_remaining > 6'd1));
 
 endmodule
