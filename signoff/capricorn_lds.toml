@@ -29,8 +29,35 @@ built = "build/handoff/capricorn_lds_*.lib"
 top = "capricorn_lds_ext_tb"
 files = ["tb/capricorn_lds_ext_tb.sv"]
 plusargs = ["+test=latency_restart", "+test=restart_pending", "+test=restart_skip", "+test=restart_superseded",
-            "+test=restart_window"]
+            "+test=restart_window", "+test=commit_reset_edge", "+test=state_fabric_reset", "+test=skip_incomplete",
+            "+test=cut_in_flight"]
 timescale = "1ns/1ps"
+
+# FAULTS OF RELEASES 1.1 AND 1.2
+# Each run of the extended bench for these faults fails on the RTL as it was released, which the patch puts back.
+[[fault]]
+name = "commit_lost"
+patch = "tests/faults/cfg_crossing_1_2.patch"
+command = "make ext-bench EXT_LANES=2 EXT_TESTS=commit_reset_edge"
+says = "ext-bench: commit_reset_edge failed at 2 lanes"
+
+[[fault]]
+name = "state_after_fabric_reset"
+patch = "tests/faults/cfg_crossing_1_2.patch"
+command = "make ext-bench EXT_LANES=2 EXT_TESTS=state_fabric_reset"
+says = "ext-bench: state_fabric_reset failed at 2 lanes"
+
+[[fault]]
+name = "skip_after_incomplete"
+patch = "tests/faults/decision_1_2.patch"
+command = "make ext-bench EXT_LANES=2 EXT_TESTS=skip_incomplete"
+says = "ext-bench: skip_incomplete failed at 2 lanes"
+
+[[fault]]
+name = "cut_not_in_flight"
+patch = "tests/faults/decision_1_2.patch"
+command = "make ext-bench EXT_LANES=2 EXT_TESTS=cut_in_flight"
+says = "ext-bench: cut_in_flight failed at 2 lanes"
 
 # MODES
 [[mode]]

@@ -100,3 +100,39 @@ plusargs = ["+test=latency_complete", "+test=latency_unity_cut", "+test=latency_
             "+test=stall_edges", "+test=sof_window_edges", "+test=reset_solve", "+test=sof_cut", "+test=frame_sizes"]
 defines = {LDS_LANES = "4"}
 timescale = "1ns/1ps"
+
+# THE EXTENDED BENCH
+# The project's runs of the faults of releases 1.1 and 1.2 (the testbench notes, "Runs of the faults of releases 1.1
+# and 1.2"), at four lanes. They count in coverage and mutants, but not at a release.
+[[extra_bench]]
+top = "capricorn_lds_ext_tb"
+files = ["tb/capricorn_lds_ext_tb.sv"]
+plusargs = ["+test=commit_reset_edge", "+test=state_fabric_reset", "+test=skip_incomplete", "+test=cut_in_flight"]
+defines = {LDS_LANES = "4"}
+timescale = "1ns/1ps"
+
+# FAULTS OF RELEASES 1.1 AND 1.2
+# Each run of the extended bench for these faults fails on the RTL as it was released, which the patch puts back.
+[[fault]]
+name = "commit_lost"
+patch = "tests/faults/cfg_crossing_1_2.patch"
+command = "make ext-bench EXT_LANES=4 EXT_TESTS=commit_reset_edge"
+says = "ext-bench: commit_reset_edge failed at 4 lanes"
+
+[[fault]]
+name = "state_after_fabric_reset"
+patch = "tests/faults/cfg_crossing_1_2.patch"
+command = "make ext-bench EXT_LANES=4 EXT_TESTS=state_fabric_reset"
+says = "ext-bench: state_fabric_reset failed at 4 lanes"
+
+[[fault]]
+name = "skip_after_incomplete"
+patch = "tests/faults/decision_1_1.patch"
+command = "make ext-bench EXT_LANES=4 EXT_TESTS=skip_incomplete"
+says = "ext-bench: skip_incomplete failed at 4 lanes"
+
+[[fault]]
+name = "cut_not_in_flight"
+patch = "tests/faults/decision_1_1.patch"
+command = "make ext-bench EXT_LANES=4 EXT_TESTS=cut_in_flight"
+says = "ext-bench: cut_in_flight failed at 4 lanes"
