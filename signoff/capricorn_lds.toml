@@ -30,7 +30,8 @@ top = "capricorn_lds_ext_tb"
 files = ["tb/capricorn_lds_ext_tb.sv"]
 plusargs = ["+test=latency_restart", "+test=restart_pending", "+test=restart_skip", "+test=restart_superseded",
             "+test=restart_window", "+test=commit_reset_edge", "+test=state_fabric_reset", "+test=skip_incomplete",
-            "+test=cut_in_flight"]
+            "+test=cut_in_flight", "+test=newest_cut", "+test=newest_complete", "+test=newest_twice",
+            "+test=skip_build_start"]
 timescale = "1ns/1ps"
 
 # FAULTS OF RELEASES 1.1 AND 1.2
@@ -58,6 +59,24 @@ name = "cut_not_in_flight"
 patch = "tests/faults/decision_1_2.patch"
 command = "make ext-bench EXT_LANES=2 EXT_TESTS=cut_in_flight"
 says = "ext-bench: cut_in_flight failed at 2 lanes"
+
+[[fault]]
+name = "older_field_after_cut"
+patch = "tests/faults/decision_1_2.patch"
+command = "make ext-bench EXT_LANES=2 EXT_TESTS=newest_cut"
+says = "ext-bench: newest_cut failed at 2 lanes"
+
+[[fault]]
+name = "older_field_after_complete"
+patch = "tests/faults/decision_1_2.patch"
+command = "make ext-bench EXT_LANES=2 EXT_TESTS=newest_complete"
+says = "ext-bench: newest_complete failed at 2 lanes"
+
+[[fault]]
+name = "older_of_two_pending"
+patch = "tests/faults/decision_1_2.patch"
+command = "make ext-bench EXT_LANES=2 EXT_TESTS=newest_twice"
+says = "ext-bench: newest_twice failed at 2 lanes"
 
 # MODES
 [[mode]]

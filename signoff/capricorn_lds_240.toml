@@ -107,7 +107,9 @@ timescale = "1ns/1ps"
 [[extra_bench]]
 top = "capricorn_lds_ext_tb"
 files = ["tb/capricorn_lds_ext_tb.sv"]
-plusargs = ["+test=commit_reset_edge", "+test=state_fabric_reset", "+test=skip_incomplete", "+test=cut_in_flight"]
+plusargs = ["+test=commit_reset_edge", "+test=state_fabric_reset", "+test=skip_incomplete", "+test=cut_in_flight",
+            "+test=newest_cut", "+test=newest_complete", "+test=newest_twice", "+test=skip_build_start",
+            "+test=restart_pending", "+test=restart_skip", "+test=restart_superseded"]
 defines = {LDS_LANES = "4"}
 timescale = "1ns/1ps"
 
@@ -136,3 +138,45 @@ name = "cut_not_in_flight"
 patch = "tests/faults/decision_1_1.patch"
 command = "make ext-bench EXT_LANES=4 EXT_TESTS=cut_in_flight"
 says = "ext-bench: cut_in_flight failed at 4 lanes"
+
+[[fault]]
+name = "older_field_after_cut"
+patch = "tests/faults/decision_1_1.patch"
+command = "make ext-bench EXT_LANES=4 EXT_TESTS=newest_cut"
+says = "ext-bench: newest_cut failed at 4 lanes"
+
+[[fault]]
+name = "older_field_after_complete"
+patch = "tests/faults/decision_1_1.patch"
+command = "make ext-bench EXT_LANES=4 EXT_TESTS=newest_complete"
+says = "ext-bench: newest_complete failed at 4 lanes"
+
+[[fault]]
+name = "older_of_two_pending"
+patch = "tests/faults/decision_1_1.patch"
+command = "make ext-bench EXT_LANES=4 EXT_TESTS=newest_twice"
+says = "ext-bench: newest_twice failed at 4 lanes"
+
+[[fault]]
+name = "skip_beside_build_start"
+patch = "tests/faults/decision_1_1.patch"
+command = "make ext-bench EXT_LANES=4 EXT_TESTS=skip_build_start"
+says = "ext-bench: skip_build_start failed at 4 lanes"
+
+[[fault]]
+name = "build_right_after_pass"
+patch = "tests/faults/decision_1_1.patch"
+command = "make ext-bench EXT_LANES=4 EXT_TESTS=restart_pending"
+says = "ext-bench: restart_pending failed at 4 lanes"
+
+[[fault]]
+name = "skip_in_repeated_pass"
+patch = "tests/faults/decision_1_1.patch"
+command = "make ext-bench EXT_LANES=4 EXT_TESTS=restart_skip"
+says = "ext-bench: restart_skip failed at 4 lanes"
+
+[[fault]]
+name = "older_field_after_incomplete"
+patch = "tests/faults/decision_1_1.patch"
+command = "make ext-bench EXT_LANES=4 EXT_TESTS=restart_superseded"
+says = "ext-bench: restart_superseded failed at 4 lanes"

@@ -26,6 +26,14 @@ module capricorn_lds_ext_tb;
   localparam int ANSWER_LIMIT        = 16;      // fabric cycles for a kernel write or a COMMIT
   localparam int STATE_AGE           = 16;      // fabric cycles
 
+  // A pixel sof k first offered this many cycles or more after the transfer
+  // of tap sof k waits for that tap frame's field.
+`ifdef LDS_LANES
+  localparam int SOF_WAIT_FROM = (`LDS_LANES == 4) ? 0 : 2;
+`else
+  localparam int SOF_WAIT_FROM = 2;
+`endif
+
   // BENCH SIZES
   localparam int MAX_BEATS  = 30720;
   localparam int MAX_FRAMES = 8;
@@ -775,6 +783,8 @@ module capricorn_lds_ext_tb;
   logic [63:0] laser_memory [0:255];
   bit          laser_waiting = 0;
   logic [64:0] laser_held;
+  bit          laser_errors_by_set = 0;   // one word error a set, then the run's own check of the set fails
+  int          laser_set_errors = 0;
 
   function automatic bit laser_rule_ok(input logic [63:0] data, input int word, input int index);
     for (int slot = 0; slot < 4; slot++) begin
@@ -806,6 +816,7 @@ module capricorn_lds_ext_tb;
           laser_position = laser_queue.pop_front();
           laser_active = 1;
           laser_word = 0;
+          laser_set_errors = 0;
           laser_started[laser_position] = 1;
           laser_first_cycle[laser_position] = core_cycle;
           if (!laser_by_rule)
@@ -814,9 +825,12 @@ module capricorn_lds_ext_tb;
       end
       if (laser_active) begin
         ok = laser_by_rule ? laser_rule_ok(laser_data, laser_word, laser_position % 4) : laser_data === laser_memory[laser_word];
-        if (!ok)
-          fail($sformatf("frame %0d link word %0d: %h, expected %h", laser_position, laser_word, laser_data,
-                         laser_by_rule ? 64'h0 : laser_memory[laser_word]));
+        if (!ok) begin
+          laser_set_errors++;
+          if (!laser_errors_by_set || laser_set_errors == 1)
+            fail($sformatf("frame %0d link word %0d: %h, expected %h", laser_position, laser_word, laser_data,
+                           laser_by_rule ? 64'h0 : laser_memory[laser_word]));
+        end
         if (laser_last !== (laser_word == 255))
           fail($sformatf("frame %0d link word %0d: laser_last %b", laser_position, laser_word, laser_last));
         laser_word++;
@@ -2715,7 +2729,749 @@ module capricorn_lds_ext_tb;
     $display("largest latency of a beat held to the bound: %0d cycles", max_latency);
   endtask
 
+  // COMMIT AT A CORE RESET
+  // A COMMIT whose wait can end just as the fabric sees the core leave reset.
+  // Every trial is followed by a tap frame of the new set, and the core must
+  // have taken that set: its link words must be the model's.
+  localparam int     COMMIT_OFFSETS     = 14;     // fabric cycles over which a COMMIT start is swept
+  localparam int     LONG_RESET_CYCLES  = 140;    // core cycles
+  localparam longint LINK_WAIT_CYCLES   = 15000;  // last tap beat to link set, about 3,000
+  localparam longint PASS_WAIT_CYCLES   = 60000;  // last tap beat to the pass's end, about 40,000
 
+  int commit_trial = 0;
+  int commit_trials_failed = 0;
+
+  // Records of a frame position and a pass that a trial uses again.
+  task automatic forget_trial(input int position, input int pass);
+    tap_started[position] = 0;
+    tap_done[position] = 0;
+    tap_lost[position] = 0;
+    tap_beats_sent[position] = 0;
+    pass_started[position] = 0;
+    laser_started[position] = 0;
+    laser_done[position] = 0;
+    if (pass < 0)
+      return;
+    pass_sof_taken[pass] = 0;
+    pass_in_done[pass] = 0;
+    pass_unity[pass] = 0;
+    pass_disturbed[pass] = 0;
+    pass_in_beats[pass] = 0;
+    pass_out_beats[pass] = 0;
+    pass_data_errors[pass] = 0;
+    pass_source_beats[pass] = 0;
+  endtask
+
+  // The tap frame of the committed set at position, and its pixel frame as
+  // pass unless pass is negative. Both must come out as the model gives.
+  task automatic commit_trial_frames(input int position, input int pass, input string what);
+    longint limit;
+    int errors;
+    string size;
+    errors = error_count;
+    size = $sformatf("%0d x %0d", cfg_words[position][0], cfg_words[position][1]);
+    forget_trial(position, pass);
+    queue_tap(position);
+    wait_tap(position);
+    if (pass >= 0)
+      queue_pass(pass, position, position, position % 4, position, 64);
+    limit = core_cycle + LINK_WAIT_CYCLES;
+    while (!laser_done[position] && core_cycle < limit)
+      @(posedge core_clk);
+    if (!laser_done[position])
+      fail($sformatf("%s: the %s tap frame sent no link set within %0d cycles of its last beat, the core did not take the new set",
+                     what, size, LINK_WAIT_CYCLES));
+    else if (laser_set_errors > 0)
+      fail($sformatf("%s: %0d of 256 link words of the %s tap frame differ from the model, the core did not take the new set",
+                     what, laser_set_errors, size));
+    if (pass >= 0) begin
+      limit = tap_last_cycle[position] + PASS_WAIT_CYCLES;
+      while (!(pass_in_done[pass] && pass_out_beats[pass] >= pass_in_beats[pass]) && core_cycle < limit)
+        @(posedge core_clk);
+      if (!pass_in_done[pass] || pass_out_beats[pass] < pass_in_beats[pass]) begin
+        fail($sformatf("%s: pass %0d of the %s frame not out within %0d cycles of its tap frame's last beat", what, pass,
+                       size, PASS_WAIT_CYCLES));
+        $display("BENCH FAIL");
+        $finish;
+      end
+      if (outcome(pass) != "compensated")
+        fail($sformatf("%s: pass %0d of the %s frame came out %s, expected compensated with its own set (%0d of %0d beats differ from the model)",
+                       what, pass, size, outcome(pass), pass_data_errors[pass], pass_out_beats[pass]));
+    end
+    check_events(0, 0, 0, 0);
+    if (error_count > errors)
+      commit_trials_failed++;
+  endtask
+
+  // FRAME_SIZE is staged with the width of position's set, and the pin falls
+  // phase ns after a fabric edge. The COMMIT's address phase is driven in
+  // fabric cycle offset after the fall and sampled on the next edge.
+  task automatic edge_trial(input int position, input int reset_cycles, input real phase, input int offset);
+    int status;
+    realtime reset_end;
+    logic [31:0] unused;
+    string what;
+    what = $sformatf("trial %0d, core reset of %0d cycles starting %0.1f ns after a fabric edge, COMMIT started %0d fabric cycles after the pin fell",
+                     commit_trial, reset_cycles, phase, offset);
+    commit_trial++;
+    reg_write(ADDR_FRAME_SIZE, frame_size_word(cfg_words[position][0], cfg_words[position][1]));
+    fabric_wait(2);
+    #(phase);
+    fork
+      begin
+        core_rst_n = 1'b0;
+        #(reset_cycles * core_period);
+        core_rst_n = 1'b1;
+        reset_end = $realtime;
+      end
+      begin
+        repeat (offset) @(posedge fabric_clk);
+        ahb_access(1, ADDR_COMMIT, 32'h1, HSIZE_WORD, 1, unused, status);
+      end
+    join
+    if (status != AHB_OKAY)
+      fail($sformatf("%s: COMMIT answered %0d", what, status));
+    check_bus_time(status, reset_end, what);
+    fabric_wait(STATE_AGE + 4);
+    commit_trial_frames(position, -1, what);
+  endtask
+
+  // A whole set is staged during a core reset of LONG_RESET_CYCLES, and the
+  // COMMIT's address phase is sampled on the first fabric edge after the pin
+  // rises, shifted by shift fabric cycles.
+  task automatic long_trial(input int position, input int pass, input real phase, input int shift);
+    int status;
+    realtime rise;
+    realtime target;
+    logic [31:0] unused;
+    string what;
+    what = $sformatf("trial %0d, core reset of %0d cycles, COMMIT sampled %0d fabric cycles from the first fabric edge after the pin rose",
+                     commit_trial, LONG_RESET_CYCLES, shift);
+    commit_trial++;
+    fabric_wait(2);
+    #(phase);
+    rise = $realtime + LONG_RESET_CYCLES * core_period;
+    target = rise + shift * fabric_period;
+    fork
+      begin
+        core_rst_n = 1'b0;
+        #(LONG_RESET_CYCLES * core_period);
+        core_rst_n = 1'b1;
+      end
+      begin
+        fabric_wait(2);
+        reg_write(ADDR_FRAME_SIZE, frame_size_word(cfg_words[position][0], cfg_words[position][1]));
+        reg_write(ADDR_SOLVE, {16'h0, cfg_words[position][3][7:0], 4'h0, cfg_words[position][2][3:0]});
+        reg_write(ADDR_ZONE_LIMIT, cfg_words[position][4]);
+        reg_write(ADDR_TOTAL_LIMIT, cfg_words[position][5]);
+        reg_write(ADDR_FIELD_NORM, cfg_words[position][6]);
+        while ($realtime + fabric_period <= target)
+          @(posedge fabric_clk);
+        ahb_access(1, ADDR_COMMIT, 32'h1, HSIZE_WORD, 1, unused, status);
+      end
+    join
+    if (ahb_address_time <= target || ahb_address_time > target + fabric_period + 0.001)
+      fail($sformatf("%s: COMMIT sampled at %0.3f ns, not on the first fabric edge after %0.3f ns", what, ahb_address_time,
+                     target));
+    if (status != AHB_OKAY)
+      fail($sformatf("%s: COMMIT answered %0d", what, status));
+    check_bus_time(status, rise, what);
+    fabric_wait(STATE_AGE + 4);
+    commit_trial_frames(position, pass, what);
+  endtask
+
+  task automatic run_commit_reset_edge();
+    int resets [3] = '{16, 20, 24};
+    real phases [3] = '{0.3, 1.2, 2.1};
+    int position;
+    watchdog_cycles = 1500000;
+    data_errors_by_pass = 1;
+    laser_errors_by_set = 1;
+    if (!$test$plusargs("errors="))
+      error_print_limit = 100;
+    load_case("commit_reset_edge", 4);
+    write_config(1);
+    kernel_load();
+
+    // FRAME_SIZE alone, sets 0 and 1 in turn
+    position = 0;
+    foreach (resets[r])
+      foreach (phases[p])
+        for (int offset = 0; offset < COMMIT_OFFSETS; offset++) begin
+          edge_trial(position, resets[r], phases[p], offset);
+          position = 1 - position;
+        end
+
+    // whole sets 2 and 3 in turn, with their pixel frames
+    position = 2;
+    for (int shift = 2; shift > 2 - COMMIT_OFFSETS; shift--) begin
+      long_trial(position, position - 2, 0.7, shift);
+      position = 5 - position;
+    end
+    $display("%0d trials, %0d with a frame that did not take the new set", commit_trial, commit_trials_failed);
+  endtask
+
+  // STATE AFTER A FABRIC RESET
+  // A fabric reset during a long core reset. STATE is read from the first
+  // cycle after the fabric reset ends, and bit 0 must be set in every read
+  // while the core is in reset.
+  localparam int STATE_CORE_RESET      = 4000;  // core cycles
+  localparam int FABRIC_RESET_LONGEST  = 20;    // fabric cycles
+
+  int state_reads = 0;
+
+  // Reads back to back from the edge after the call until the given time.
+  // Bit 0 of STATE must equal in_reset. With open_read every other read is
+  // of KERNEL_CTRL, whose bit 0 must show the OPEN. The first wrong read of
+  // each register is printed, and the others are counted.
+  task automatic state_reads_until(input realtime third_edge, input realtime last_time, input bit in_reset, input bit open_read,
+                                   input string what);
+    logic [31:0] value;
+    logic [15:0] address;
+    int status;
+    int number;
+    int edge_number;
+    int first_edge;
+    int state_wrong;
+    int open_wrong;
+    number = 0;
+    state_wrong = 0;
+    open_wrong = 0;
+    while ($realtime + 4.0 * fabric_period < last_time) begin
+      address = open_read && number % 2 == 1 ? ADDR_KERNEL_CTRL : ADDR_STATE;
+      ahb_access(0, address, 32'h0, HSIZE_WORD, 1, value, status);
+      edge_number = 3 + int'((ahb_address_time - third_edge) / fabric_period);
+      if (number == 0)
+        first_edge = edge_number;
+      if (status != AHB_OKAY) begin
+        fail($sformatf("%s: read %0d answered %0d", what, number, status));
+      end
+      else if (address == ADDR_KERNEL_CTRL && value[0] !== 1'b1) begin
+        if (open_wrong == 0)
+          fail($sformatf("%s: KERNEL_CTRL %h, sampled on fabric edge %0d after fabric_rst_n rose: the OPEN written in the first cycle after the fabric reset was lost",
+                         what, value, edge_number));
+        open_wrong++;
+      end
+      else if (address == ADDR_STATE && value[0] !== in_reset) begin
+        if (state_wrong == 0)
+          fail($sformatf("%s: STATE %h, sampled on fabric edge %0d after fabric_rst_n rose: bit 0 must be %0d %s",
+                         what, value, edge_number, in_reset, in_reset ? "while the core is in reset" : "with the core running"));
+        state_wrong++;
+      end
+      if (number == 0 && !open_read && ahb_address_time > third_edge + fabric_period + 0.001)
+        fail($sformatf("%s: the first read after the fabric reset was held off", what));
+      if (address == ADDR_STATE)
+        state_reads++;
+      number++;
+    end
+    $display("%s: %0d reads from fabric edge %0d after fabric_rst_n rose, %0d of STATE with bit 0 wrong, %0d of KERNEL_CTRL without the OPEN",
+             what, number, first_edge, state_wrong, open_wrong);
+    if (state_wrong > 1)
+      fail($sformatf("%s: bit 0 of STATE wrong in %0d reads", what, state_wrong));
+  endtask
+
+  // The fabric pin falls start_cycles core cycles into the core reset, plus
+  // phase ns, and stays low for fabric_cycles. The first transfer after it
+  // is sampled on the fourth fabric edge after the pin rises, the first
+  // cycle after the reset ends: a STATE read, or an OPEN if open_first.
+  task automatic state_trial(input int fabric_cycles, input int start_cycles, input real phase, input bit open_first);
+    realtime core_rise;
+    realtime third_edge;
+    logic [31:0] unused;
+    int status;
+    string what;
+    what = $sformatf("fabric reset of %0d cycles %0d core cycles into a core reset", fabric_cycles, start_cycles);
+    @(posedge core_clk);
+    #(DRIVE_DELAY);
+    core_rst_n = 1'b0;
+    core_rise = $realtime + STATE_CORE_RESET * core_period;
+    fork
+      begin
+        #(STATE_CORE_RESET * core_period);
+        core_rst_n = 1'b1;
+      end
+      begin
+        core_wait(start_cycles);
+        #(phase);
+        fabric_rst_n = 1'b0;
+        #(fabric_cycles * fabric_period);
+        fabric_rst_n = 1'b1;
+        repeat (3) @(posedge fabric_clk);
+        third_edge = $realtime;
+        if (open_first) begin
+          ahb_access(1, ADDR_KERNEL_CTRL, 32'h1, HSIZE_WORD, 1, unused, status);
+          if (status != AHB_OKAY)
+            fail($sformatf("%s: OPEN in the first cycle after the fabric reset answered %0d", what, status));
+          if (ahb_address_time > third_edge + fabric_period + 0.001)
+            fail($sformatf("%s: the OPEN after the fabric reset was held off", what));
+        end
+        state_reads_until(third_edge, core_rise - STATE_AGE * fabric_period, 1'b1, open_first, what);
+      end
+    join
+
+    // the core has left reset
+    fabric_wait(STATE_AGE + 4);
+    reg_check(ADDR_STATE, 32'h0, 32'h1);
+  endtask
+
+  task automatic run_state_fabric_reset();
+    logic [31:0] value;
+    int polls;
+    realtime third_edge;
+    watchdog_cycles = 200000;
+    load_case("state_fabric_reset", 1);
+    for (int length = FABRIC_RESET_CYCLES; length <= FABRIC_RESET_LONGEST; length++)
+      state_trial(length, 150 + 37 * (length - FABRIC_RESET_CYCLES), 0.1 * real'(length % 5), 0);
+
+    // an OPEN in the first cycle after the fabric reset is kept through the core reset
+    state_trial(FABRIC_RESET_CYCLES, 300, 0.3, 1);
+    polls = 0;
+    do begin
+      reg_read(ADDR_KERNEL_CTRL, value);
+      polls++;
+    end while (value[1] !== 1'b1 && polls < 100);
+    if (value[1] !== 1'b1)
+      fail($sformatf("KERNEL_CTRL %h: the OPEN written in the first cycle after a fabric reset, during a core reset, was not granted after the core reset",
+                     value));
+
+    // a frame through that load
+    kernel_load();
+    write_config(0);
+    queue_tap(0);
+    wait_tap(0);
+    queue_pass(0, 0, 0, 0, 0, 64);
+    wait_all();
+    check_passes(1);
+    check_events(0, 0, 0, 0);
+
+    // fabric resets with the core running: bit 0 stays clear
+    for (int length = FABRIC_RESET_CYCLES; length <= FABRIC_RESET_LONGEST; length += 12) begin
+      #(0.3 * real'(length % 7));
+      pulse_fabric_reset();
+      repeat (3) @(posedge fabric_clk);
+      third_edge = $realtime;
+      state_reads_until(third_edge, third_edge + 40.0 * fabric_period, 1'b0, 0,
+                        $sformatf("fabric reset of %0d cycles with the core running", length));
+    end
+    $display("%0d reads of STATE", state_reads);
+  endtask
+
+  // NEWEST TAP FRAME OF AN INDEX
+  // A core reset clears the slots, the field banks and EVENTS, so every round
+  // starts from the same state, and the frame positions are used again after
+  // it. The records of the positions are cleared once the reset has ended.
+  task automatic newest_reset();
+    wait_all();
+    pulse_core_reset();
+    core_wait(4);
+    for (int n = 0; n < MAX_FRAMES; n++) begin
+      tap_started[n] = 0;
+      tap_done[n] = 0;
+      tap_lost[n] = 0;
+      tap_beats_sent[n] = 0;
+      pass_started[n] = 0;
+      laser_started[n] = 0;
+      laser_done[n] = 0;
+    end
+  endtask
+
+  // Waits past the bench's own work on the edge that takes the sof, so that a
+  // pass queued right after it is offered in the cycle asked for.
+  task automatic wait_tap_sof(input int position);
+    do begin
+      @(posedge core_clk);
+      #(DRIVE_DELAY / 2.0);
+    end while (!tap_started[position]);
+  endtask
+
+  task automatic queue_pass_offered(input int pass, input int image, input int field, input int index, input int size_of,
+                                    input longint offer, input int beats = -1);
+    if (offer - 1 < core_cycle)
+      fail($sformatf("pass %0d cannot be offered in cycle %0d any more", pass, offer));
+    queue_pass(pass, image, field, index, size_of, offer - 1 - core_cycle, beats);
+  endtask
+
+  task automatic check_offer(input int pass, input int position, input int offset);
+    $display("pass %0d: sof first offered %0d cycles after the transfer of the sof of tap frame %0d, taken %0d cycles after its offer",
+             pass, pass_offer_cycle[pass] - tap_sof_cycle[position], position, pass_sof_cycle[pass] - pass_offer_cycle[pass]);
+    if (pass_offer_cycle[pass] - tap_sof_cycle[position] != longint'(offset))
+      fail($sformatf("sof of pass %0d offered %0d cycles after the sof of tap frame %0d, the run means %0d", pass,
+                     pass_offer_cycle[pass] - tap_sof_cycle[position], position, offset));
+  endtask
+
+  // Tap frame 0 is built and never shown. Tap frame 4, of the same index, is
+  // cut short by the sof of tap frame 5, which needs the slot of frame 0 and
+  // waits inside. A pixel sof of index 0 offered after that cut must pass at
+  // unity, and its index, that of the newer frame 4, skips frame 0.
+  task automatic newest_cut_round(input int pass, input int cut, input int offset, input int image);
+    queue_tap(0);
+    wait_field(0, $sformatf("before pass %0d", pass));
+    queue_tap(4, cut);
+    queue_tap(5, 1);
+    wait_tap_sof(5);
+    queue_pass_offered(pass, image, NONE, 0, 0, tap_sof_cycle[5] + longint'(offset));
+    wait_taken(pass, 0, $sformatf("offered %0d cycles after tap frame 4 was cut", offset));
+    wait_all();
+    check_offer(pass, 5, offset);
+    if (!laser_done[0] || laser_started[4] || laser_started[5])
+      fail($sformatf("link sets in the round of pass %0d are not that of frame 0 alone", pass));
+    report_restart(pass, $sformatf("sof of index 0 after tap frame 4 of index 0 was cut after %0d beats, frame 0 never shown",
+                                   cut));
+    check_events(1, 1, 1, 0);
+  endtask
+
+  // The same with tap frame 0 shown first, so that nothing is skipped, and
+  // with pixel sofs of index 0 offered before and after the cut.
+  task automatic newest_shown_round(input int pass, input int cut);
+    queue_tap(0);
+    wait_field(0, $sformatf("before pass %0d", pass));
+    queue_pass(pass, 0, 0, 0, 0);
+    wait_all();
+    queue_tap(4, cut);
+    queue_tap(5, 1);
+    wait_tap_sof(4);
+    queue_pass_offered(pass + 1, 1, NONE, 0, 0, tap_sof_cycle[4] + longint'(cut) / 2);
+    wait_taken(pass + 1, 0, "offered while tap frame 4 of index 0 is collected");
+    queue_pass(pass + 2, 2, NONE, 0, 0);
+    wait_taken(pass + 2, 0, "offered after tap frame 4 ended incomplete");
+    wait_all();
+    check_offer(pass + 1, 4, cut / 2);
+    if (pass_sof_cycle[pass + 1] <= tap_sof_cycle[5])
+      fail($sformatf("the sof of pass %0d was taken before tap frame 4 ended", pass + 1));
+    report_restart(pass, "compensated sof of tap frame 0");
+    report_restart(pass + 1, $sformatf("sof of index 0 offered while tap frame 4 of index 0 is collected, cut after %0d beats",
+                                       cut));
+    report_restart(pass + 2, "sof of index 0 right behind it, after tap frame 4 ended incomplete");
+    check_events(1, 2, 0, 0);
+  endtask
+
+  task automatic run_newest_cut();
+    watchdog_cycles = 200000;
+    data_errors_by_pass = 1;
+    load_case("newest_cut", 6);
+    write_config(0);
+    kernel_load();
+    other_outcome(0, 2, "compensated with the field of tap frame 0");
+    other_outcome(1, 5, "compensated with the field of tap frame 0");
+    other_outcome(3, 6, "compensated with the field of tap frame 0");
+    other_outcome(4, 7, "compensated with the field of tap frame 0");
+    newest_cut_round(0, 8, 3, 0);
+    newest_reset();
+    newest_cut_round(1, SUBFRAME_BEATS + 188, 100, 4);
+    newest_reset();
+    newest_shown_round(2, 40);
+    check_passes(5);
+    $display("largest latency of a beat held to the bound: %0d cycles", max_latency);
+  endtask
+
+  // Tap frame 0 is built and never shown, and tap frame 4 of the same index
+  // is complete. A pixel sof of index 0 offered a few cycles after the sof of
+  // tap frame 4 must wait for its field and skip frame 0.
+  task automatic newest_complete_round(input int pass, input int offset, input int image);
+    queue_tap(0);
+    wait_field(0, $sformatf("before pass %0d", pass));
+    core_wait(8);
+    queue_tap(4, -1, 4);
+    queue_pass(pass, image, 4, 0, 4, 4 + longint'(offset));
+    wait_taken(pass, 0, $sformatf("offered %0d cycles after the sof of tap frame 4", offset));
+    wait_all();
+    check_offer(pass, 4, offset);
+    if (tap_offer_cycle[4] != tap_sof_cycle[4])
+      fail($sformatf("sof of tap frame 4 taken %0d cycles after its offer, the offset of pass %0d does not hold",
+                     tap_sof_cycle[4] - tap_offer_cycle[4], pass));
+    if (!laser_done[0] || !laser_done[4])
+      fail($sformatf("link sets in the round of pass %0d are not those of frames 0 and 4", pass));
+    report_restart(pass, $sformatf("sof of index 0 offered %0d cycles after the sof of complete tap frame 4, frame 0 never shown",
+                                   offset));
+    check_events(0, 0, 1, 0);
+  endtask
+
+  task automatic run_newest_complete();
+    watchdog_cycles = 250000;
+    data_errors_by_pass = 1;
+    load_case("newest_complete", 5);
+    write_config(0);
+    kernel_load();
+    other_outcome(0, 2, "compensated with the older field, of tap frame 0");
+    other_outcome(1, 3, "compensated with the older field, of tap frame 0");
+    newest_complete_round(0, 3, 1);
+    newest_reset();
+    newest_complete_round(1, 100, 2);
+    check_passes(2);
+    $display("largest latency of a beat held to the bound: %0d cycles", max_latency);
+  endtask
+
+  // Tap frames 0 and 4, both of index 0, back to back, so that frame 4 ends
+  // before the solve of frame 0. A pixel sof of index 0 is offered a few cycles
+  // after the sof of frame 4. It must be compensated with the field of frame 4
+  // and skip frame 0, or pass at unity when frame 4 is cut short.
+  task automatic run_newest_twice();
+    watchdog_cycles = 150000;
+    data_errors_by_pass = 1;
+    load_case("newest_twice", 6);
+    write_config(0);
+    kernel_load();
+    other_outcome(0, 2, "compensated with the field of tap frame 0");
+    other_outcome(1, 3, "compensated with the field of tap frame 0");
+
+    // both complete
+    queue_tap(0);
+    queue_tap(4);
+    wait_tap_sof(4);
+    queue_pass_offered(0, 1, 4, 0, 4, tap_sof_cycle[4] + 3);
+    wait_taken(0, 0, "offered 3 cycles after the sof of tap frame 4");
+    wait_all();
+    check_offer(0, 4, 3);
+    if (laser_first_cycle[0] <= tap_last_cycle[4])
+      fail("link set of tap frame 0 started before tap frame 4 ended, its solve had ended");
+    if (!laser_done[0] || !laser_done[4])
+      fail("link sets are not those of frames 0 and 4");
+    report_restart(0, "sof of index 0 offered 3 cycles after the sof of tap frame 4, right behind tap frame 0");
+    check_events(0, 0, 1, 0);
+
+    // tap frame 4 cut short by the sof of tap frame 5, which needs the slot of frame 0
+    newest_reset();
+    queue_tap(0);
+    queue_tap(4, 300);
+    queue_tap(5, 1);
+    wait_tap_sof(4);
+    queue_pass_offered(1, 2, NONE, 0, 0, tap_sof_cycle[4] + 50);
+    wait_taken(1, 0, "offered 50 cycles after the sof of tap frame 4, which is cut short");
+    wait_all();
+    check_offer(1, 4, 50);
+    if (laser_first_cycle[0] <= tap_last_cycle[4])
+      fail("link set of tap frame 0 started before tap frame 4 was cut, its solve had ended");
+    if (pass_sof_cycle[1] <= tap_sof_cycle[5])
+      fail("the sof of pass 1 was taken before tap frame 4 ended");
+    report_restart(1, "sof of index 0 offered 50 cycles after the sof of tap frame 4, cut after 300 beats");
+    check_events(1, 1, 1, 0);
+    check_passes(2);
+    $display("largest latency of a beat held to the bound: %0d cycles", max_latency);
+  endtask
+
+  // Frames of 128 x 48 with the output stalled at random. Pass 0 of tap
+  // frame 0 is cut by a restart of frame 0, which holds the field build of
+  // tap frame 1, and tap frame 2 takes the slot of frame 0 behind the
+  // restart's sof. The sof of frame 2 follows the restart's last beat and
+  // skips frame 1 as the restart ends, and tap frame 3 is taken while that
+  // sof waits for its field. Frames 2 and 3 must each be shown with their own
+  // field.
+  task automatic run_skip_build_start();
+    watchdog_cycles = 300000;
+    data_errors_by_pass = 1;
+    load_case("skip_build_start", 4);
+    write_config(0);
+    kernel_load(0, 0, 1);
+    queue_tap(0);
+    wait_field(0, "after tap frame 0");
+    out_ready_percent = 69;
+    out_ready_mode = READY_RANDOM;
+    queue_tap(1);
+    queue_tap(2);
+    queue_tap(3);
+    queue_pass(0, 0, 0, 0, 0, 0, 2800);
+    queue_pass(1, 1, 0, 0, 0);
+    queue_pass(2, 2, 2, 2, 2);
+    queue_pass(3, 3, 3, 3, 3);
+
+    // The stall keeps the restart's last beat in the pixel input while the
+    // sof behind it is offered. Its decision then falls in the first cycle
+    // after the pass ends, together with the start of frame 1's build.
+    wait_pass_beats(1, frame_beats(1) - 40);
+    out_ready_mode = READY_HIGH;
+    do begin
+      @(posedge core_clk);
+      #(DRIVE_DELAY / 2.0);
+    end while (pass_in_beats[1] < frame_beats(1) - 3);
+    out_ready_mode = READY_LOW;
+    core_wait(6);
+    out_ready_mode = READY_RANDOM;
+    wait_taken(2, 2, "tap frame 2, which skips frame 1");
+    wait_taken(3, 3, "tap frame 3, taken while the sof of frame 2 waits");
+    wait_all();
+
+    if (!laser_done[1] || laser_done_cycle[1] >= pass_last_in_cycle[1])
+      fail("tap frame 1 was not solved before the restart ended, its build does not wait for it");
+    if (tap_sof_cycle[2] < pass_offer_cycle[1] || tap_sof_cycle[2] >= pass_last_in_cycle[1])
+      fail("tap frame 2 was not taken during the restart");
+    if (pass_offer_cycle[2] != pass_last_in_cycle[1] + 1)
+      fail("the sof of pass 2 was not offered right behind the last beat of pass 1");
+    if (tap_sof_cycle[3] >= pass_sof_cycle[2])
+      fail("tap frame 3 was not taken while the sof of pass 2 waited");
+    if (laser_sets != 4)
+      fail($sformatf("%0d link sets for four tap frames", laser_sets));
+    $display("tap frame 2 taken %0d cycles after the restart's sof was offered, tap frame 3 %0d cycles after the sof of pass 2",
+             tap_sof_cycle[2] - pass_offer_cycle[1], tap_sof_cycle[3] - pass_offer_cycle[2]);
+    check_passes(4);
+    report_restart(0, "compensated sof of tap frame 0, cut by a restart");
+    report_restart(1, "restart of frame 0, holding the field build of tap frame 1");
+    report_restart(2, "sof of tap frame 2 right behind the restart's last beat, skipping frame 1");
+    report_restart(3, "sof of tap frame 3");
+    check_events(0, 0, 1, 0);
+  endtask
+
+
+  // SKIP OF AN INCOMPLETE FRAME
+  // Tap frame 0 is complete and built but never shown. Tap frame 1 is cut
+  // short by the sof of tap frame 2, which needs the slot of frame 0 and
+  // waits inside. The pixel sof of index 1 then ends the pass of frame 0 as
+  // skipped, so frame 2 is taken and frame 3 follows it. The reader goes on
+  // in order with the pixel frames of indices 2 and 3.
+  localparam int SKIP_CUT_BEATS     = SUBFRAME_BEATS + 4 * LINE_BEATS;
+  localparam int SKIP_PIXEL_OFFSET  = 203;                       // cycles from the sof of tap frame 2
+  localparam int SKIP_RESUME_CYCLES = 4 * SUBFRAME_BEATS + 64;   // rest of tap frames 2 and 3
+
+  task automatic skip_report();
+    if (!laser_done[0] || laser_started[1] || !laser_done[2] || !laser_done[3])
+      fail("link sets are not those of frames 0, 2 and 3");
+    report_restart(0, "sof of index 1, whose tap frame ended incomplete, skipping tap frame 0");
+    report_restart(1, "sof of tap frame 2, taken after the skip");
+    report_restart(2, "sof of tap frame 3");
+    check_events(1, 1, 1, 0);
+  endtask
+
+  task automatic run_skip_incomplete();
+    longint limit;
+    watchdog_cycles = 250000;
+    data_errors_by_pass = 1;
+    load_case("skip_incomplete", 4);
+    write_config(0);
+    kernel_load();
+    queue_tap(0);
+    queue_tap(1, SKIP_CUT_BEATS);
+    wait_tap(1);
+    wait_field(0, "after tap frame 0");
+
+    // tap frame 2 cuts frame 1 and waits for the slot of frame 0
+    queue_tap(2);
+    queue_tap(3);
+    while (!tap_started[2])
+      @(posedge core_clk);
+    queue_pass(0, 0, NONE, 1, 1, longint'(SKIP_PIXEL_OFFSET));
+    queue_pass(1, 2, 2, 2, 2);
+    queue_pass(2, 3, 3, 3, 3);
+    wait_taken(0, 1, "offered after tap frame 1 ended incomplete");
+    $display("pixel sof of index 1 taken %0d cycles after the sof of tap frame 2, which had %0d of %0d beats taken",
+             pass_sof_cycle[0] - tap_sof_cycle[2], tap_beats_sent[2], frame_beats(2));
+    if (tap_done[2])
+      fail("tap frame 2 collected before the pixel sof of index 1, the run does not hold it for the slot of frame 0");
+
+    // the tap goes on after the skip
+    limit = core_cycle + HANG_CYCLES;
+    while (!tap_done[3] && core_cycle < limit)
+      @(posedge core_clk);
+    if (!tap_done[3]) begin
+      fail($sformatf("hang: the tap holds tap frame 2 at beat %0d of %0d for %0d cycles after the pixel sof of index 1, tap frame 3 not taken",
+                     tap_beats_sent[2], frame_beats(2), HANG_CYCLES));
+      skip_report();
+      $display("BENCH FAIL");
+      $finish;
+    end
+    $display("tap frame 2 collected %0d cycles after the pixel sof of index 1, tap frame 3 %0d cycles after it",
+             tap_last_cycle[2] - pass_sof_cycle[0], tap_last_cycle[3] - pass_sof_cycle[0]);
+    if (tap_last_cycle[3] - pass_sof_cycle[0] > longint'(SKIP_RESUME_CYCLES))
+      fail($sformatf("tap frames 2 and 3 collected %0d cycles after the pixel sof of index 1, the slot of frame 0 is free from the skip",
+                     tap_last_cycle[3] - pass_sof_cycle[0]));
+    wait_taken(1, 2, "tap frame 2, taken after the skip");
+    wait_taken(2, 3, "tap frame 3");
+    wait_all();
+    check_passes(3);
+    skip_report();
+    $display("largest latency of a beat held to the bound: %0d cycles", max_latency);
+  endtask
+
+  // IN-FLIGHT CUTS
+  // Tap frame 0 (index 0) is cut after each of the lengths below by the sof
+  // of tap frame 1 (index 1), taken at once with its slot free, and the pixel
+  // sof of index 1 is first offered 0 to 20 cycles after that sof's transfer,
+  // each trial after a core reset. From SOF_WAIT_FROM cycles on the pixel
+  // frame must wait for the field of tap frame 1, and before that pass at
+  // unity. The lengths end the cut frame in line 0, in line 1 and in lines 5
+  // and 12 of subframe 1.
+  int cut_lengths [4] = '{2, 52, 702, 900};
+  localparam int CUT_OFFSETS = 21;
+
+  task automatic clear_records();
+    for (int n = 0; n < MAX_FRAMES; n++) begin
+      tap_started[n] = 0;
+      tap_done[n] = 0;
+      tap_lost[n] = 0;
+      tap_beats_sent[n] = 0;
+      pass_started[n] = 0;
+      laser_started[n] = 0;
+      laser_done[n] = 0;
+    end
+    for (int p = 0; p < MAX_PASSES; p++) begin
+      pass_sof_taken[p] = 0;
+      pass_in_done[p] = 0;
+      pass_unity[p] = 0;
+      pass_disturbed[p] = 0;
+      pass_in_beats[p] = 0;
+      pass_beats[p] = 0;
+      pass_out_beats[p] = 0;
+      pass_data_errors[p] = 0;
+      pass_source_beats[p] = 0;
+      pass_has_other[p] = 0;
+      pass_other_beats[p] = 0;
+    end
+  endtask
+
+  task automatic cut_trial(input int beats, input int offset, output bit came_unity);
+    int pass;
+    bit unity;
+    string seen;
+    pulse_core_reset();
+    fabric_wait(STATE_AGE + 4);
+    clear_records();
+    unity = offset < SOF_WAIT_FROM;
+    pass = unity ? 1 : 0;
+    if (unity)
+      other_outcome(pass, 0, "compensated with the field of tap frame 1");
+    core_wait(2);
+    queue_tap(0, beats, 4);
+    queue_tap(1, -1, 4);
+    queue_pass(pass, 1, unity ? NONE : 1, 1, 1, 4 + longint'(beats) + longint'(offset));
+    wait_taken(pass, 1, $sformatf("offered %0d cycles after the sof of tap frame 1, which cut tap frame 0 after %0d beats",
+                                  offset, beats));
+    wait_all();
+    seen = outcome(pass);
+    came_unity = seen == "unity";
+    $display("cut after %0d beats, pixel sof offered %0d cycles after tap sof 1: taken %0d cycles after its offer, %s",
+             beats, pass_offer_cycle[pass] - tap_sof_cycle[1], pass_sof_cycle[pass] - pass_offer_cycle[pass], seen);
+    if (tap_sof_cycle[1] != tap_offer_cycle[1] || tap_sof_cycle[1] - tap_sof_cycle[0] != longint'(beats))
+      fail($sformatf("sof of tap frame 1 taken %0d cycles after its offer and %0d cycles after the sof of tap frame 0, the run means 0 and %0d",
+                     tap_sof_cycle[1] - tap_offer_cycle[1], tap_sof_cycle[1] - tap_sof_cycle[0], beats));
+    if (pass_offer_cycle[pass] - tap_sof_cycle[1] != longint'(offset))
+      fail($sformatf("pixel sof offered %0d cycles after tap sof 1, the run means %0d", pass_offer_cycle[pass] - tap_sof_cycle[1],
+                     offset));
+    if (seen != (unity ? "unity" : "compensated"))
+      fail($sformatf("tap frame 0 cut after %0d beats: pixel sof 1 offered %0d cycles after tap sof 1 came out %s, the interface gives %s (%0d of %0d beats differ from the model)",
+                     beats, offset, seen, unity ? "unity" : "a wait for that tap frame's field", pass_data_errors[pass],
+                     pass_out_beats[pass]));
+    if (!laser_done[1])
+      fail($sformatf("tap frame 0 cut after %0d beats: no link set of tap frame 1", beats));
+    check_events(1, unity ? 1 : 0, 0, 0);
+  endtask
+
+  task automatic run_cut_in_flight();
+    bit came_unity;
+    string offsets;
+    watchdog_cycles = 4000000;
+    data_errors_by_pass = 1;
+    load_case("cut_in_flight", 2);
+    write_config(0);
+    kernel_load();
+    for (int length = 0; length < $size(cut_lengths); length++) begin
+      offsets = "";
+      for (int offset = 0; offset < CUT_OFFSETS; offset++) begin
+        cut_trial(cut_lengths[length], offset, came_unity);
+        if (came_unity)
+          offsets = {offsets, $sformatf(" %0d", offset)};
+      end
+      $display("cut after %0d beats: unity at offsets%s", cut_lengths[length], offsets == "" ? " none" : offsets);
+    end
+    $display("largest latency of a beat held to the bound: %0d cycles", max_latency);
+  endtask
 
   // MAIN
   initial begin
@@ -2764,6 +3520,14 @@ module capricorn_lds_ext_tb;
       "restart_skip": run_restart_skip();
       "restart_superseded": run_restart_superseded();
       "restart_window": run_restart_window();
+      "skip_incomplete": run_skip_incomplete();
+      "cut_in_flight": run_cut_in_flight();
+      "commit_reset_edge": run_commit_reset_edge();
+      "state_fabric_reset": run_state_fabric_reset();
+      "newest_cut": run_newest_cut();
+      "newest_complete": run_newest_complete();
+      "newest_twice": run_newest_twice();
+      "skip_build_start": run_skip_build_start();
       default:       fail($sformatf("no test %s", test_name));
     endcase
     core_wait(200);

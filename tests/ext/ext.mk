@@ -7,9 +7,10 @@ EXT_BENCH_DIR  ?= build/ext_bench
 EXT_LANES      ?= 2
 EXT_SEED       ?= 1
 EXT_RESTARTS   := latency_restart restart_pending restart_skip restart_superseded restart_window
-EXT_FAULTS     := commit_reset_edge state_fabric_reset skip_incomplete cut_in_flight
+EXT_FAULTS     := commit_reset_edge state_fabric_reset skip_incomplete cut_in_flight newest_cut newest_complete \
+                  newest_twice skip_build_start
 EXT_TESTS_2    := $(EXT_RESTARTS) $(EXT_FAULTS)
-EXT_TESTS_4    := $(EXT_FAULTS)
+EXT_TESTS_4    := restart_pending restart_skip restart_superseded $(EXT_FAULTS)
 EXT_TESTS      ?= $(EXT_TESTS_$(EXT_LANES))
 EXT_RUN_DIR     = $(EXT_BENCH_DIR)/lanes$(EXT_LANES)
 EXT_BENCH_CELLS = $(VERIFY_DIR)/cells/asap7sc7p5t_SEQ_RVT_TT_220101_L.v $(VERIFY_DIR)/cells/asap7sc7p5t_AO_RVT_TT_201020_L.v
