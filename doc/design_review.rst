@@ -493,17 +493,9 @@ patched released bench.
        index from being used again.
      - patched bench test=restart_window; run record "Release 1.2"
 
-One case of E3 is left open, found by reading the fix and not run: a tap
-frame with the index of the field being built, taken while that build runs,
-does not mark the field as replaced, because the banks hold no field then.
-If that tap frame then ends incomplete, a pixel sof of its index is
-compensated with the field just built. Tap frames of one index come four
-frames apart, while a build takes about 33,000 cycles, so only a stream that
-restarts the tap within a build reaches it.
-
-The 240 Hz grade has the same decision at four lanes, and the reviewed cases
-of E1 to E3 fail there in the same way. Release 1.1 is not rebuilt by this
-work, so the grade keeps them, as the README states.
+The case of E3 in which a tap frame with the index of the field being built
+is taken while that build runs was left open by the patch. It is closed with
+F5 below, in both parts.
 
 Findings of the review of release 1.1
 -------------------------------------
@@ -547,3 +539,93 @@ Findings of the review of release 1.1
      - The table of runs had no row for run record "Release 1.1".
      - Row 019 added, and a row for every run of the ECO.
      - table of runs
+
+Faults of releases 1.1 and 1.2
+------------------------------
+
+Six faults were shown at the ports of both released parts from legal input.
+Each is mended at its cause in the one RTL of both parts, and each has a run of
+the extended bench that fails on the released RTL, which sign-off's planted
+faults put back (signoff/capricorn_lds.toml and signoff/capricorn_lds_240.toml,
+[[fault]]). Both parts are laid out again from the mended RTL.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 8 34 34 18
+
+   * - id
+     - severity
+     - failing case
+     - fix
+     - covered by
+   * - F1
+     - serious
+     - A `COMMIT` whose wait ends in the fabric cycle in which the core
+       leaves reset is answered OKAY, and the core keeps its old set. The
+       crossing starts the transfer of the pending set in that cycle, and
+       the committed set is loaded after the request is up.
+     - The crossing reports itself busy in the cycle before such a transfer
+       starts, so the `COMMIT` waits one cycle more (at most 9 fabric cycles
+       against the interface's 16).
+     - extended bench test=commit_reset_edge
+   * - F2
+     - moderate
+     - `STATE[0]` reads 0 in the first reads after a fabric reset while the
+       core is in reset, and a `KERNEL_CTRL.OPEN` written first after that
+       reset is cleared. The synchronizer of the core's reset level was
+       cleared by the fabric reset.
+     - That synchronizer has no reset, so it holds the core's level through
+       a fabric reset.
+     - extended bench test=state_fabric_reset
+   * - F3
+     - serious
+     - A pixel sof with the index of a newer tap frame that ended incomplete
+       skips nothing, so the older frame keeps its buffers and the tap stays
+       held until a core reset.
+     - The index of the latest tap frame is kept after its slot is freed,
+       and a pixel sof of that index skips an older frame that was not shown.
+     - extended bench test=skip_incomplete
+   * - F4
+     - moderate
+     - A tap sof that cuts a frame short waits in the collector while the cut
+       frame's statistics drain, and is not in flight for up to about 20
+       cycles, so a pixel sof of its index passes at unity.
+     - The collector keeps the frame indices of its queued sofs and shows the
+       two oldest to the sequencer, which counts each in flight from the
+       third cycle after its transfer (four lanes) or from the fifth (two
+       lanes) unless it waits for its own slot. A pixel sof with the index of
+       such a sof skips an unshown older frame.
+     - extended bench test=cut_in_flight and test=cut_chain
+   * - F5
+     - moderate
+     - A pixel sof is compensated with an older field of its index after a
+       newer tap frame of that index was taken: a field never shown, the
+       older of two pending frames, or a field whose build ran while the
+       newer tap frame was taken.
+     - The newest tap frame of an index decides. A queued tap sof in flight,
+       then the latest frame taken, then the older slot's frame, and the
+       banked field is marked as replaced whenever a tap frame of its index
+       is taken, also during its own build.
+     - extended bench test=newest_cut, test=newest_complete and
+       test=newest_twice
+   * - F6
+     - serious
+     - The grade's decision lacks release 1.2's fixes of E1 to E3, so a skip
+       in the cycle in which a waiting build starts can hang the block.
+     - Both parts share one decision, with the sof window alone depending on
+       the lane count.
+     - extended bench test=skip_build_start, and test=restart_pending,
+       test=restart_skip and test=restart_superseded at four lanes
+
+The mends were reviewed in the same way as the ECO, at both lane counts, with
+scratch benches. The review found one more case of F4's cause: only the oldest
+queued tap sof reached the sequencer, so in a chain of two cutting sofs the
+second was not in flight for about 20 cycles, and one queued behind a sof that
+waits for its slot was never seen, so its pixel frame passed at unity. The
+mend of F4 above covers it. The review also found that in the 120 Hz part a
+pixel sof offered in the transfer cycle of a tap sof of its index, or the
+next, is compensated with an older pending frame of that index. That is the
+outcome the interface gives for the window, since such a tap sof is not yet
+in flight. The COMMIT against resets of either side in every cycle, skips
+beside builds, the record of a replaced field and the slot index after reset
+passed.

@@ -176,37 +176,32 @@ no complete tap frame with index k in flight    frame passed at unity gain,
 
 The newest tap frame with index k decides. A pixel sof waits for that frame's
 field, also while an older tap frame with index k is pending or after one has
-ended incomplete, and passes at unity gain if the newest ends incomplete.
+ended incomplete, and passes at unity gain if the newest ends incomplete. In
+the rules of this section a tap frame counts from the cycle in which its sof is
+in flight (below).
 
-A pixel sof whose index is that of a newer tap frame than the one whose field
-is built ends the older frame's pass as skipped (`EVENTS.SKIPPED`), so that its
-buffers are freed and the newer frame's field can be built. A sof that ends a
-pass early ends it in the same way. Unity gain passes every pixel unchanged. A
-frame passed at unity takes its size from the committed set at its sof beat;
-every other frame from its own tap frame's set.
+A pixel sof whose index is that of a newer tap frame than a frame not yet shown
+ends the older frame's pass as skipped (`EVENTS.SKIPPED`), so that its buffers
+are freed. This holds also when the newer tap frame has ended incomplete and
+freed its slot. A sof that ends a pass early ends it in the same way. Unity
+gain passes every pixel unchanged. A frame passed at unity takes its size from
+the committed set at its sof beat; every other frame from its own tap frame's
+set.
 
 A field counts as built while the field banks hold it (`STATE` bits 8 and
-7:6), also after a pass of its frame has ended, cut short or complete. A later
-sof with its index, such as one that restarts the frame, is therefore
-compensated with it again, with the set that the field was built with, and
-the field build of a newer frame waits until that pass ends. Release 1.0 of
-the 120 Hz part passes such a frame at unity gain and counts it in
-`EVENTS.UNITY`, an erratum. Release 1.2, the functional ECO of release 1.0,
-compensates it as the 240 Hz grade does: with the field in the banks and the
-size and normalization that field was built with, for as long as the banks
-hold it. No field build starts while that pass runs, and the frame is not
-counted in `EVENTS.UNITY`.
+7:6), also after a pass of its frame has ended, cut short or complete, until a
+newer tap frame with its index counts. A newer tap frame that counts while the
+field is being built keeps it from being used at all. A later sof with the
+field's index, such as one that restarts the frame, is therefore compensated
+with it again, with the size and normalization that the field was built with,
+and is not counted in `EVENTS.UNITY`. The field build of a newer frame waits
+until that pass ends.
 
-In release 1.2 no field build starts in the cycle after a pass ends, unity
-passes included, so a build that waits for a pass starts a cycle later than in
-release 1.0. The pixel input asks for a sof offered right behind the last beat
-of a complete frame only in that cycle, so such a sof with the index of the
-field in the banks still finds the field there and is compensated with it, and
-the build then waits for its pass as well. Once a tap frame with the index of
-the field in the banks has been taken, that field is not used again. A pixel
-sof of that index then waits for the new tap frame's field, and passes at
-unity gain (`EVENTS.UNITY`) if that tap frame ends incomplete, also when the
-sof is offered after that end while the banks still hold the older field.
+No field build starts in the cycle after a pass ends, unity passes included,
+or in the cycle of a skip. The pixel input asks for a sof offered right behind
+the last beat of a complete frame only in that cycle, so such a sof with the
+index of the field in the banks still finds the field there, and the build
+then waits for its pass as well.
 
 Every sof waits outside the block, with `pix_in_ready` low, until the sequencer
 has decided how its frame is passed: a sof after a complete frame, the first
@@ -214,23 +209,37 @@ sof after a reset, and a sof that cuts a frame short alike. A sof that cuts a
 frame short first lets the beats already taken enter the lanes, so its wait is
 a few cycles longer. The state at the sof beat is the state in the cycle in
 which the sequencer sees the request, the third cycle after the sof is first
-offered when no frame is running. A tap sof is in flight from the third cycle
-after its transfer. A pixel sof with index k that is first offered between
-frames in the same cycle as the transfer of tap sof k, or later, therefore
-waits for that tap frame's field, and one offered a cycle or more before it
-passes at unity gain. A tap sof that waits inside the block for its slot
-(see "Statistics tap") is in flight from the first cycle in which that slot is
-free.
+offered when no frame is running.
 
-In the 120 Hz part a tap sof is in flight only from the fifth cycle after its
-transfer, so there a pixel sof first offered up to one cycle after the
-transfer of tap sof k passes at unity gain (`EVENTS.UNITY`), and one offered
-two or more cycles after it waits for that tap frame's field. In release 1.2
-this holds also while the banks hold the field of an older tap frame with
-index k, for a pixel sof first offered in the cycle of the transfer or in the
-next one. A pixel sof offered a cycle or more before the transfer is then
-compensated with that older field, and the new tap frame's field build waits
-until that pass ends.
+A tap sof is in flight from the third cycle after its transfer. This holds also
+for a sof that cuts a frame short and waits inside the block while the cut
+frame's statistics are written, and for one queued behind another such sof.
+Only a tap sof that waits inside for its own slot (see "Statistics tap") is in
+flight later, from the first cycle in which that slot is free. In the 120 Hz
+part both start two cycles later, from the fifth cycle after the transfer or
+the second cycle after the slot frees. A pixel sof with index k that is first
+offered between frames near the transfer of tap sof k is therefore decided as
+follows:
+
+=============================  ======================  ==========================
+pixel sof k first offered       240 Hz grade            120 Hz part
+=============================  ======================  ==========================
+a cycle or more before the      as if tap sof k were    as if tap sof k were not
+transfer                        not there               there
+in the cycle of the transfer    held for tap frame      as if tap sof k were not
+or in the next one              k's field               there, but a field of index
+                                                        k whose frame has passed is
+                                                        not used, so the frame
+                                                        passes at unity gain
+                                                        (`EVENTS.UNITY`) unless an
+                                                        older tap frame with index
+                                                        k is pending
+two or more cycles after the    held for tap frame      held for tap frame k's
+transfer                        k's field               field
+=============================  ======================  ==========================
+
+A pixel sof that is still held when tap sof k comes into flight waits for tap
+frame k's field.
 
 In the 120 Hz part the pixel input looks at each offered beat before it raises
 `pix_in_ready`. Within a frame, ready rises only in the cycle after a beat was
@@ -345,16 +354,16 @@ iterations 1 to 15. Every other field takes any value. A write of
 `STATE` (read from a snapshot of the core domain, at most 16 fabric cycles
 old):
 
-======  =========================================================
+======  ==================================================================
 bits    content
-======  =========================================================
-[0]     core domain in reset
+======  ==================================================================
+[0]     core domain in reset, also in the first read after a fabric reset
 [1]     kernel load granted
 [3:2]   frame index of the last complete tap frame
 [5:4]   frame index of the last solved frame
 [7:6]   frame index of the last built field, valid only while [8] is 1
 [8]     field banks hold a built field
-======  =========================================================
+======  ==================================================================
 
 After a core reset [3:2], [5:4] and [7:6] read 0 until the first complete tap
 frame, solve and field build.
@@ -371,7 +380,7 @@ Configuration capture
 
 The core keeps a copy of the committed set. A `COMMIT` write waits
 (`hreadyout` low) while a transfer of the previous set to the core is still in
-progress, a few fabric cycles at most, then completes with OKAY. The new set
+progress, at most 16 fabric cycles, then completes with OKAY. The new set
 applies to every tap frame whose first beat is accepted 4 or more fabric cycles
 after the `COMMIT` data phase ends, and never to a frame whose first beat came
 before that data phase ended. Between the two, either set may apply. Each frame
@@ -475,6 +484,8 @@ Where requests meet
 requests                                        outcome
 =============================================  ===========================================
 `COMMIT` write and a tap sof near it            set by the capture window above
+`COMMIT` write whose wait ends as the core      the write waits one fabric cycle more, and
+leaves reset                                    its set reaches the core
 two `COMMIT` writes before a tap sof            the later one applies
 kernel write and a solve start                  cannot meet: no solve starts while a load
                                                 is granted, and writes outside a granted
@@ -492,29 +503,24 @@ solve's first read of the same buffer
 field builder and link on the power buffer      field builder first, the link takes the
                                                 free cycles; both complete
 tap sof of frame N+2 and pass N still running   tap held until pass N ends
-pixel sof of a newer frame and an older built   older pass ends as skipped
-field whose pass has not started
-pixel sof with the index of the field in the    240 Hz grade and release 1.2: the frame
-banks after its pass, and a field build of a    is compensated and the field build waits
-newer frame                                     until that pass ends; release 1.0: the
-                                                frame passes at unity gain and the build
-                                                goes ahead
-end of a pass and a field build waiting for     release 1.2: the build starts a cycle later
-it                                              than in release 1.0, so a same-index sof
-                                                right behind a complete frame is still
+pixel sof with the index of a newer tap frame   older pass ends as skipped
+and an older frame not yet shown
+pixel sof with the index of the field in the    frame compensated with that field, and the
+banks after its pass, and a field build of a    field build waits until that pass ends
+newer frame
+end of a pass and a field build waiting for     the build does not start in the cycle after
+it                                              the pass ends, so a same-index sof right
+                                                behind a complete frame is still
                                                 compensated
-pixel sof of a newer frame ending a pass        release 1.2: the older frame is skipped and
-that holds the field build of an older frame    its build dropped; the newer frame and
-                                                every later tap frame get fields of their
-                                                own
-pixel sof with the index of the field in the    release 1.2: held for that tap frame's
-banks, after a tap frame of that index was      field, unity gain if it ends incomplete
-taken
-pixel sof k between frames near the transfer    release 1.2: compensated with the older
-of tap sof k, with an older field of index k    field if first offered a cycle or more
-in the banks                                    before the transfer, unity gain if in that
-                                                cycle or the next, held for the new field
-                                                if later
+pixel sof of a newer frame ending a pass        the older frame is skipped and its build
+that holds the field build of an older frame    dropped, and no build starts in the cycle
+                                                of the skip; the newer frame and every
+                                                later tap frame get fields of their own
+pixel sof with the index of the field in the    held for the newer tap frame's field, unity
+banks, after a newer tap frame of that index    gain if it ends incomplete; also when that
+counts                                          tap frame counted during the field's build
+pixel sof k between frames near the transfer    by the cycle in which the pixel sof is first
+of tap sof k                                    offered ("Pixel stream")
 core reset and a kernel write in flight         ERROR; the write may or may not be in the
                                                 kernel memory, and a retry writes the same
                                                 word again

@@ -25,7 +25,7 @@ Two grades are built:
 ==================  =====  ============  =====================  ==================================
 grade               lanes  pixel rate    level                  synthesized size
 ==================  =====  ============  =====================  ==================================
-120 Hz (release)    2      2.8 Gpixel/s  `capricorn_lds`        113,058 cells and 24 macros
+120 Hz              2      2.8 Gpixel/s  `capricorn_lds`        113,058 cells and 24 macros
 240 Hz              4      5.6 Gpixel/s  `capricorn_lds_240`    88,149 cells, 24 macros and `u_pass`
 240 Hz, pixel pass  4                    `lds_pass`             39,103 cells
 ==================  =====  ============  =====================  ==================================
@@ -49,49 +49,23 @@ against the planned 86,000. These are the corrected planned sizes. The pixel
 input of the grade decides each sof before taking it, with a same-cycle path
 from the pins to `pix_in_ready` (interface, "Pixel input at four lanes").
 
-The RTL of the 240 Hz grade was frozen at commit 9d437bc, after its second
-full pass (run record "RTL freeze of the 240 Hz grade"). Three changes came in
-with it. The pass's scan inputs are joined to the top's `scan_in[7:0]` in the
-RTL, as the layout joins them. The assertions judge only after four clock
-edges with their reset on, since sign-off simulates one level's RTL beside
-the other's netlist from random starts. At four lanes the open flag of the
-pixel input stays shut in the cycle after a sof is taken, so that a sof of the
-same index right behind it waits for its own decision, as the interface
-requires. At the freeze the top's die is 310.61 x 221.94 um (68,936 um2) and
-the pass's outline 286.09 x 37.26 um (10,660 um2), as "Floorplan of the 240 Hz
-grade" gives them. The released part's RTL builds the same netlists as release
-1.0 (run record "Released part unchanged by the grade").
+Both grades are built from one RTL. Besides the lane count and the pixel
+input's decision before the sof is taken, these parts differ at four lanes:
 
-At the grade's closure three changes of its RTL bring the pixel stream to the
-interface ("Pixel stream" and "Pixel input at four lanes"), where the review of
-its first full pass found it short (findings H1 to H3 of the design review).
-They came in with commit 8832d27, the last change of the grade's RTL. Each is
-built only at four lanes, so the released part still builds the netlists of
-release 1.0:
-
-- The sequencer compensates a pixel frame with the field in the banks when
-  the sof has that field's index and no tap frame of that index is in flight,
-  also after a pass of that frame has ended. The field keeps the size and
-  normalization that it was built with, because its slot may already hold a
-  newer tap frame's set. A field build waits while such a pass runs.
-- The sequencer counts a tap sof as in flight while the collector requests a
-  free slot for it, two cycles before the slot shows it, so a pixel sof first
-  offered in the cycle of the tap sof's transfer, or later, waits for that
-  tap frame's field.
+- The open flag of the pixel input stays shut in the cycle after a sof is
+  taken, so that a sof of the same index right behind it waits for its own
+  decision.
 - The pixel output registers a stall flag (`pix_out_valid` high and
   `pix_out_ready` low at an edge), and the pixel input clears the registered
   term of `pix_in_ready` in the cycle after it. A stall then takes beats on
-  its first two edges at most. The port-to-port path is unchanged.
+  its first two edges at most.
+- The sequencer counts a tap sof as in flight two cycles earlier (interface,
+  "Pixel stream"). Its decisions are otherwise the same.
 
-Release 1.2 is a functional ECO of release 1.0 for finding H1. It takes the
-first of these changes into the released part at two lanes, from a patch that
-make applies to a copy of the RTL, so rtl/ still builds release 1.0. A pixel
-sof with the index of the field in the banks, after a pass of that frame has
-run, cut short or complete, is then compensated with that field and the size
-and normalization it was built with, for as long as the banks hold it, and no
-field build starts while that pass runs. Release 1.0 keeps the erratum and
-passes such a frame at unity gain. The other two changes are not needed at two
-lanes, whose pixel input meets the interface's statements of the 120 Hz part.
+The pass's scan inputs are joined to the top's `scan_in[7:0]` in the RTL, as
+the grade's layout joins them. The assertions judge only after four clock
+edges with their reset on, since sign-off simulates one level's RTL beside the
+other's netlist from random starts.
 
 Arithmetic
 ----------
@@ -250,10 +224,11 @@ Frame ownership
 - An incomplete tap frame frees its slot at once. Its solve, link and field
   build count as done, and a pixel frame with its index passes at unity gain.
 - A pass ends at its last beat, at an early pixel sof, or as skipped when a
-  pixel sof arrives with the index of a newer frame.
-- At four lanes, and at two lanes from release 1.2, a pass can also read a
-  field whose frame has already passed, while the field banks still hold it.
-  No field build starts while any compensated pass runs.
+  pixel sof arrives with the index of a newer tap frame, counting a tap sof in
+  flight.
+- A pass can also read a field whose frame has already passed, while the
+  field banks still hold it (interface, "Pixel stream"). No field build starts
+  while any compensated pass runs.
 - Solve N waits for field build N-1, so the solver and the field builder never
   share the MAC slices or the kernel memories.
 - The field builder has priority on the power buffer; the link reads it in the
@@ -494,7 +469,7 @@ kernel row, power  north                       kernel SRAMs; zone power SRAMs, r
 height, facing its pins. `core_clk` enters at x 155.3, across from the pass's
 own clock pin. The top's M1, M2, M5 and M6 straps stop at the pass's edge,
 and its M7 straps cross the pass and land on the pass's M6 supply pins. The
-bump lattice is the released part's, shifted north by 17.3 um so that a row of
+bump lattice is the 120 Hz part's, shifted north by 17.3 um so that a row of
 VDD bumps crosses the pass a quarter of the way up (y 15.8 um) and a row of
 VSS bumps 25 um above it (y 40.8 um).
 
@@ -517,7 +492,7 @@ synchronizer stand by their reset pin on the south edge, so they are fed from
 a second buffer beside the root, with delay buffers that bring them to the
 branch's arrival at SS, and their clock does not run north and back. The skew
 between any two fabric registers must be at most 30 ps in the functional
-mode, and every tree pin keeps the 60 ps slew limit at TT. The released part
+mode, and every tree pin keeps the 60 ps slew limit at TT. The 120 Hz part
 keeps the tree builder's own tree for `fabric_clk`.
 
 The pass is timed with the top's real boundary: for each group of its ports
