@@ -298,42 +298,27 @@ for both, and fails where they differ by more than 3 ps.
 slower in a copy of the model, and passes only if the check then fails on that
 figure alone.
 
-Release 1.2
------------
+Changes from the released layouts
+---------------------------------
 
-Release 1.2 is release 1.0's layout with one functional change, taken in by an
-ECO (eco/ holds the patch, and run record "Release 1.2" the run). A pixel sof
-whose frame's pass has already run, cut short or complete, is compensated again
-with the field in the banks and the size and normalization that the field was
-built with, and no field build starts during that pass. Release 1.0 passes such
-a frame at unity gain (erratum H1). The interface gives the outcome of each
-case, and the release 1.2 notes there give the windows in which a tap frame of
-the same index takes precedence.
+Both parts are laid out again from one mended RTL (README, "Status"). For the
+chip, the following change:
 
-For the chip, the following change:
+- Behaviour at the streams, at a `COMMIT` as the core leaves reset and at
+  `STATE[0]` after a fabric reset, as the interface states (design review,
+  "Faults of releases 1.1 and 1.2").
+- Pin positions along each edge. Every pin keeps its edge, layer and budget.
+- The abstracts and timing models in views/ (120 Hz part) and
+  views/capricorn_lds_240/ (the grade's top), and the scan chains' lengths.
 
-- Behaviour at a restart, as above. A waiting field build also starts one
-  cycle later after any pass ends, which no port shows beyond that cycle.
-- Scan chains 3 and 4, which take the 43 new flip-flops of the patch: chain 3
-  has one more and chain 4 has 42 more, so the longest chain is 1,787
-  flip-flops and a load or unload takes 17.9 us at 100 MHz. The table below
-  replaces the one above for release 1.2.
-- The timing models, written again from the ECO's layout. Every arc is within
-  2.2 ps of release 1.0's at the first point of its table
-  (`make LEVEL=capricorn_lds_eco eco-model-delta`).
-
-These do not change: the outline, every pin's shape and place, the abstract
-(byte-equal to release 1.0's), the supply pins and bump lattice, the clocks,
-resets, port budgets and modes, and the start-up sequence. No cell of release
-1.0 moved; fillers under the new cells were taken out, and the gaps left were
-filled again.
-
-.. include:: integration_eco_chains.rst
+These do not change: the outline of each part, the supply pins and bump
+lattice, the clocks, resets, port budgets and modes, the register map, the
+start-up sequence, and the hardened pass `lds_pass` with its views.
 
 240 Hz grade
 ------------
 
-The 240 Hz grade (release 1.1) is the same block at four lanes, built as the
+The 240 Hz grade is the same block at four lanes, built as the
 top `capricorn_lds_240` around the hardened pixel pass `lds_pass`, instance
 `u_pass` (specification, "Parameter and grades" and "Floorplan of the 240 Hz
 grade"). The chip sees one block, `capricorn_lds`, with the same ports and the
