@@ -29,9 +29,9 @@ built = "build/handoff/capricorn_lds_*.lib"
 top = "capricorn_lds_ext_tb"
 files = ["tb/capricorn_lds_ext_tb.sv"]
 plusargs = ["+test=latency_restart", "+test=restart_pending", "+test=restart_skip", "+test=restart_superseded",
-            "+test=restart_window", "+test=commit_reset_edge", "+test=state_fabric_reset", "+test=skip_incomplete",
-            "+test=cut_in_flight", "+test=newest_cut", "+test=newest_complete", "+test=newest_twice",
-            "+test=skip_build_start"]
+            "+test=restart_window", "+test=commit_reset_edge", "+test=state_fabric_reset",
+            "+test=skip_incomplete", "+test=cut_in_flight", "+test=cut_chain", "+test=cut_chain_wait",
+            "+test=newest_cut", "+test=newest_complete", "+test=newest_twice", "+test=skip_build_start"]
 timescale = "1ns/1ps"
 
 # FAULTS OF RELEASES 1.1 AND 1.2
@@ -59,6 +59,18 @@ name = "cut_not_in_flight"
 patch = "tests/faults/decision_1_2.patch"
 command = "make ext-bench EXT_LANES=2 EXT_TESTS=cut_in_flight"
 says = "ext-bench: cut_in_flight failed at 2 lanes"
+
+[[fault]]
+name = "second_queued_sof"
+patch = "tests/faults/decision_1_2.patch"
+command = "make ext-bench EXT_LANES=2 EXT_TESTS=cut_chain"
+says = "ext-bench: cut_chain failed at 2 lanes"
+
+[[fault]]
+name = "queued_behind_waiting_sof"
+patch = "tests/faults/decision_1_2.patch"
+command = "make ext-bench EXT_LANES=2 EXT_TESTS=cut_chain_wait"
+says = "ext-bench: cut_chain_wait failed at 2 lanes"
 
 [[fault]]
 name = "older_field_after_cut"

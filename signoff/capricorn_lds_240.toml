@@ -97,7 +97,8 @@ top = "capricorn_lds_240_tb"
 files = ["tb/capricorn_lds_240_tb.sv"]
 plusargs = ["+test=latency_complete", "+test=latency_unity_cut", "+test=latency_restart", "+test=stall_long",
             "+test=stall_random +seed=1 +ready=50", "+test=stall_random +seed=2 +ready=85", "+test=sof_window",
-            "+test=stall_edges", "+test=sof_window_edges", "+test=reset_solve", "+test=sof_cut", "+test=frame_sizes"]
+            "+test=stall_edges", "+test=sof_window_edges", "+test=reset_solve", "+test=sof_cut",
+            "+test=frame_sizes"]
 defines = {LDS_LANES = "4"}
 timescale = "1ns/1ps"
 
@@ -108,8 +109,9 @@ timescale = "1ns/1ps"
 top = "capricorn_lds_ext_tb"
 files = ["tb/capricorn_lds_ext_tb.sv"]
 plusargs = ["+test=commit_reset_edge", "+test=state_fabric_reset", "+test=skip_incomplete", "+test=cut_in_flight",
-            "+test=newest_cut", "+test=newest_complete", "+test=newest_twice", "+test=skip_build_start",
-            "+test=restart_pending", "+test=restart_skip", "+test=restart_superseded"]
+            "+test=cut_chain", "+test=cut_chain_wait", "+test=newest_cut", "+test=newest_complete",
+            "+test=newest_twice", "+test=skip_build_start", "+test=restart_pending", "+test=restart_skip",
+            "+test=restart_superseded"]
 defines = {LDS_LANES = "4"}
 timescale = "1ns/1ps"
 
@@ -138,6 +140,18 @@ name = "cut_not_in_flight"
 patch = "tests/faults/decision_1_1.patch"
 command = "make ext-bench EXT_LANES=4 EXT_TESTS=cut_in_flight"
 says = "ext-bench: cut_in_flight failed at 4 lanes"
+
+[[fault]]
+name = "second_queued_sof"
+patch = "tests/faults/decision_1_1.patch"
+command = "make ext-bench EXT_LANES=4 EXT_TESTS=cut_chain"
+says = "ext-bench: cut_chain failed at 4 lanes"
+
+[[fault]]
+name = "queued_behind_waiting_sof"
+patch = "tests/faults/decision_1_1.patch"
+command = "make ext-bench EXT_LANES=4 EXT_TESTS=cut_chain_wait"
+says = "ext-bench: cut_chain_wait failed at 4 lanes"
 
 [[fault]]
 name = "older_field_after_cut"

@@ -3473,6 +3473,129 @@ module capricorn_lds_ext_tb;
     $display("largest latency of a beat held to the bound: %0d cycles", max_latency);
   endtask
 
+  // CHAINS OF CUT TAP FRAMES
+  // Tap frame 0 (index 0) is cut by the sof of tap frame 1 (index 1, one
+  // beat), which is cut at once by the sof of tap frame 4 (index 0, complete).
+  // Both sofs wait inside while the statistics of tap frame 0 are written.
+  // Tap frame 4 is the newest tap frame of index 0, so a pixel sof of index 0
+  // waits for its field and is compensated with it, also one offered before
+  // SOF_WAIT_FROM or before the tap sof: that sof meets tap frame 0 still
+  // being collected and is held, and tap frame 4 is in flight before the
+  // statistics of tap frame 0 are written.
+  localparam int CHAIN_CUT_BEATS   = 300;     // tap frame 0 ends in line 9
+  localparam int CHAIN_WAIT_OFFSET = 200;     // cycles from the sof of tap frame 1
+  int chain_offsets [14] = '{-20, 0, 1, 2, 3, 5, 10, 20, 30, 36, 40, 44, 48, 60};
+
+  task automatic chain_trial(input int offset, output bit came_unity);
+    string seen;
+    string window;
+    pulse_core_reset();
+    fabric_wait(STATE_AGE + 4);
+    clear_records();
+    core_wait(2);
+    queue_tap(0, CHAIN_CUT_BEATS, 4);
+    queue_tap(1, 1, 4);
+    queue_tap(4, -1, 4);
+    queue_pass(0, 4, 4, 0, 4, 5 + longint'(CHAIN_CUT_BEATS) + longint'(offset));
+    wait_taken(0, 0, $sformatf("offered %0d cycles after the sof of tap frame 4", offset));
+    wait_all();
+    seen = outcome(0);
+    came_unity = seen == "unity";
+    window = "";
+    if (offset < SOF_WAIT_FROM)
+      window = " (before SOF_WAIT_FROM)";
+    $display("pixel sof of index 0 offered %0d cycles after tap sof 4%s: taken %0d cycles after its offer, %s",
+             pass_offer_cycle[0] - tap_sof_cycle[4], window, pass_sof_cycle[0] - pass_offer_cycle[0], seen);
+
+    // the chain as meant
+    if (tap_sof_cycle[0] != tap_offer_cycle[0] || tap_sof_cycle[1] - tap_sof_cycle[0] != longint'(CHAIN_CUT_BEATS)
+        || tap_sof_cycle[4] != tap_sof_cycle[1] + 1)
+      fail($sformatf("tap sofs 1 and 4 taken %0d and %0d cycles after the sof of tap frame 0, the run means %0d and %0d",
+                     tap_sof_cycle[1] - tap_sof_cycle[0], tap_sof_cycle[4] - tap_sof_cycle[0], CHAIN_CUT_BEATS,
+                     CHAIN_CUT_BEATS + 1));
+    if (pass_offer_cycle[0] - tap_sof_cycle[4] != longint'(offset))
+      fail($sformatf("pixel sof offered %0d cycles after tap sof 4, the run means %0d", pass_offer_cycle[0] - tap_sof_cycle[4],
+                     offset));
+
+    if (seen != "compensated")
+      fail($sformatf("tap frame 0 cut by tap frame 1, cut by tap frame 4 of index 0: pixel sof 0 offered %0d cycles after tap sof 4 came out %s, the interface gives a wait for the field of tap frame 4 (%0d of %0d beats differ from the model)",
+                     offset, seen, pass_data_errors[0], pass_out_beats[0]));
+    if (!laser_done[4] || laser_started[0] || laser_started[1])
+      fail("link sets are not that of tap frame 4 alone");
+    check_events(2, 0, 0, 0);
+  endtask
+
+  task automatic run_cut_chain();
+    bit came_unity;
+    string offsets;
+    watchdog_cycles = 800000;
+    data_errors_by_pass = 1;
+    load_case("cut_chain", 5);
+    write_config(0);
+    kernel_load();
+    offsets = "";
+    foreach (chain_offsets[i]) begin
+      chain_trial(chain_offsets[i], came_unity);
+      if (came_unity)
+        offsets = {offsets, $sformatf(" %0d", chain_offsets[i])};
+    end
+    $display("unity at offsets%s", offsets == "" ? " none" : offsets);
+    $display("largest latency of a beat held to the bound: %0d cycles", max_latency);
+  endtask
+
+  // Tap frame 3 (index 3) is built and never shown. Tap frame 0 is cut by
+  // tap frame 1 (one beat), which is two tap frames behind frame 3 and waits
+  // inside for its buffers, and tap frame 1 is cut by tap frame 2 (index 2).
+  // Tap frame 2 is in flight although its sof waits behind that of frame 1.
+  // The pixel sof of index 2 must end the pass of frame 3 as skipped, the tap
+  // must then take frames 1 and 2, and pixel frame 2 must wait for its field.
+  task automatic run_cut_chain_wait();
+    int beats_at_offer;
+    longint limit;
+    watchdog_cycles = 250000;
+    data_errors_by_pass = 1;
+    load_case("cut_chain_wait", 4);
+    write_config(0);
+    kernel_load();
+    queue_tap(3);
+    wait_field(3, "after tap frame 3");
+    queue_tap(0, CHAIN_CUT_BEATS);
+    queue_tap(1, 1);
+    queue_tap(2);
+    wait_tap_sof(1);
+    queue_pass_offered(0, 2, 2, 2, 2, tap_sof_cycle[1] + longint'(CHAIN_WAIT_OFFSET));
+    while (core_cycle < pass_offer_cycle[0] || pass_offer_cycle[0] == 0)
+      @(posedge core_clk);
+    beats_at_offer = tap_beats_sent[2];
+    $display("pixel sof of index 2 first offered %0d cycles after tap sof 1, with %0d of %0d beats of tap frame 2 taken",
+             pass_offer_cycle[0] - tap_sof_cycle[1], beats_at_offer, frame_beats(2));
+    if (!tap_started[2] || beats_at_offer >= frame_beats(2))
+      fail("tap frame 2 not held at the pixel sof of index 2, the run does not hold its sof behind that of tap frame 1");
+
+    // the tap goes on after the skip
+    limit = core_cycle + HANG_CYCLES;
+    while (!tap_done[2] && core_cycle < limit)
+      @(posedge core_clk);
+    if (!tap_done[2]) begin
+      fail($sformatf("hang: the tap holds tap frame 2 at beat %0d of %0d for %0d cycles after the pixel sof of index 2 was offered",
+                     tap_beats_sent[2], frame_beats(2), HANG_CYCLES));
+      report_restart(0, "sof of index 2, newer than tap frame 3");
+      check_events(2, 0, 1, 0);
+      $display("BENCH FAIL");
+      $finish;
+      return;
+    end
+    $display("tap frame 2 collected %0d cycles after the pixel sof of index 2 was offered", tap_last_cycle[2] - pass_offer_cycle[0]);
+    wait_taken(0, 2, "tap frame 2, queued behind tap frame 1");
+    wait_all();
+    check_passes(1);
+    if (!laser_done[3] || !laser_done[2] || laser_started[0] || laser_started[1])
+      fail("link sets are not those of tap frames 3 and 2");
+    report_restart(0, "sof of index 2, newer than tap frame 3, held for the field of tap frame 2");
+    check_events(2, 0, 1, 0);
+    $display("largest latency of a beat held to the bound: %0d cycles", max_latency);
+  endtask
+
   // MAIN
   initial begin
     if (!$value$plusargs("period_ns=%f", core_period))
@@ -3522,6 +3645,8 @@ module capricorn_lds_ext_tb;
       "restart_window": run_restart_window();
       "skip_incomplete": run_skip_incomplete();
       "cut_in_flight": run_cut_in_flight();
+      "cut_chain": run_cut_chain();
+      "cut_chain_wait": run_cut_chain_wait();
       "commit_reset_edge": run_commit_reset_edge();
       "state_fabric_reset": run_state_fabric_reset();
       "newest_cut": run_newest_cut();
