@@ -159,20 +159,33 @@ The lock check is not applicable in a checkout with no locked copy beside
 it; in the working checkout it passes with the ECO's limits file.
 
 Release run. A fourth checkout, of commit 48edcc5 (the record's rows
-committed), ran `make signoff-eco SIGNOFF_ARGS=--release`. Release 1.0 and
-the ECO's layout came out byte-equal to the record run's (final DEF
-83524b2a8140, GDS 673be8d544d2). Every own check passed, as in the record
-run, and the whole run with the release bars had passed 24 checks, with lock
-and antenna not applicable and none failed (design, bench, coverage, frozen,
-equiv, rtl, structure, crossings, placement, grid, macros, lvs, power, ir,
-parasitics, electrical, slack, corners, clocks, sdc, constrained,
-exceptions, rebuilt, size), when it was stopped before gate simulation,
-routing, DRC and mutants ended, which in the record run took its last 37
-minutes. So the release run did not end, and release 1.2 is not signed off
-until one ends SIGNOFF PASS. The record run passed those four checks on the
-same layout and bench.
+committed), ran `make signoff-eco SIGNOFF_ARGS=--release`. It rebuilt release
+1.0 and the ECO's layout byte-equal to the record run's (final DEF
+83524b2a8140, GDS 673be8d544d2), passed every own check, and had passed 24
+sign-off checks with none failed when it was stopped before gate simulation,
+routing, DRC and mutants had ended.
 
-Releases 1.0 and 1.1 at the release commit. The release run's checkout of
+A fifth checkout, of commit a7c6da9, then ran the same command to its end,
+with every step passed. It built the same files (release 1.0's final DEF
+fb0e61334f99 and GDS 07405940f832, the ECO's final DEF 83524b2a8140, GDS
+673be8d544d2 and netlist 0cc4ed8d8b56), and its whole run with the release
+bars ended:
+
+.. code-block:: text
+
+   PASS  coverage     3 of 3 items passed, 1367 s
+   PASS  mutants      2 of 2 items passed, 11641 s
+   PASS  record       24 of 24 items passed, 0 s
+   SIGNOFF PASS capricorn_lds_eco: 30 passed; not applicable: lock, antenna, levels, faults
+   make signoff: every step passed
+
+Its figures are the record run's: setup +3.857 ps at SS, hold +8.859 ps at FF,
+410 cells added, 706 nets routed again, none moved or removed, drop 1.39% at
+the pass, 116.2 mW, coverage 99.33% of lines and 99.27% of branches, and 26 of
+30 and 19 of 20 mutants caught. Release 1.2 is this layout, signed off. The
+machine was shared with other runs, so the whole run took about four hours.
+
+Releases 1.0 and 1.1 at the release commit. The first release run's checkout of
 48edcc5 built release 1.0 as the first step of `make signoff-eco`, and a
 second new checkout of the same commit built the 240 Hz grade as `make
 signoff-240` does (`make LEVEL=lds_pass handoff`, then `make

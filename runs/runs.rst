@@ -56,8 +56,11 @@ run  what                            stage reached  WNS (ps)     TNS (ns)  hold 
 021  release 1.2: ECO of release     GDS, sign-off  +3.9 (SO)    0.0       +8.9 (SO)     0         0 router,  40,073
      1.0, make signoff-eco                                                                         0 deck
      --record at 0d05fa3 and
-     --release at 48edcc5, stopped
-     before its last checks
+     --release at 48edcc5, stopped,
+     and at a7c6da9, PASS
+022  faults of releases 1.1 and      GDS            +16.3 final  0.0       +5.2 final    0         0 router   39,999
+     1.2: mended RTL, both parts                    -4.6 final   -0.005    +9.1 final
+     laid out at 76212da
 ===  ==============================  =============  ===========  ========  ============  ========  =========  ==========
 
 WNS and hold are the flow's own, extracted after detailed routing, except
@@ -74,9 +77,12 @@ checkouts", "Flow timing against sign-off", "Hold buffers at their causes",
 part unchanged by the grade", "First placement of the 240 Hz grade", "First
 full pass of the 240 Hz grade", "RTL freeze of the 240 Hz grade", "Clean
 build of the 240 Hz grade", "Closure of the 240 Hz grade", "Release 1.1",
-"Causes of the coverage differences" and "Release 1.2".
+"Causes of the coverage differences", "Release 1.2" and "Faults of releases
+1.1 and 1.2".
 Rows 012 to 019 are the 240 Hz grade's, with the
-figures of each level marked; the areas of row 012 are synthesis's.
+figures of each level marked; the areas of row 012 are synthesis's. Row 022
+gives the 120 Hz part on its first line and the grade's top on its second,
+whose area was not taken.
 
 signoff.csv holds the main figures of the whole sign-off run, for the record
 check to compare later runs with. It is generated: `make signoff
