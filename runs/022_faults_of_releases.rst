@@ -46,7 +46,8 @@ run at four lanes now, where each fails on release 1.1's RTL and passes on the
 mended RTL. Sign-off plants the released RTL again for each run
 (tests/faults, [[fault]] in both parts' configurations). With
 `--only faults` at commit 73f424f, the 120 Hz part caught 7 of 7 and the grade
-11 of 11.
+11 of 11; with the two runs of the second queued sof added, 9 of 9 and 13 of
+13 at commit 370b9c6.
 
 Mends
 -----
@@ -136,4 +137,14 @@ crossings, equiv) and none had failed.
 CI
 --
 
-CI_TEXT
+`.ci/run` with an empty home folder, on a new checkout of commit 0392ce8 (the
+mended RTL of 76212da), passed all 22 steps in 69 minutes beside other runs:
+both parts through detailed routing with their routed-layout checks (the
+grade's top met there at four threads), scan, reset and equivalence on the
+routed netlists, the early checks, and sign-off's lock, design, bench and
+mutants of the three configurations. The mutants were 26 of 30 and 18 of 20
+(120 Hz part), 26 of 30 and 19 of 20 (grade's top) and 29 of 30 and 18 of 20
+(pass), each survivor one that the testbench notes list. Later commits add
+two runs of the extended bench, the planted faults, the views, the pictures
+and a pending row, so sign-off's lock, design, bench and mutants of both
+parts ran again at commit 0576862 and passed with the same mutant figures.
