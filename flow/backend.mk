@@ -1,4 +1,4 @@
-.PHONY: cts route finish clock-report clock-report-selftest
+.PHONY: cts route swap finish clock-report clock-report-selftest
 
 CTS_INPUTS    := flow/cts.tcl flow/scan_reorder.tcl flow/port_reference.tcl $(COMMON_INPUTS) flow/settings/place.tcl flow/settings/scan.tcl \
                  $(FUNC_SDC) $(SHIFT_SDC)
@@ -6,6 +6,8 @@ ROUTE_INPUTS  := flow/route.tcl flow/port_reference.tcl $(COMMON_INPUTS) flow/se
 FINISH_INPUTS := flow/finish.tcl flow/merge_gds.py flow/extract.tcl flow/final_timing.tcl flow/port_reference.tcl $(COMMON_INPUTS) \
                  flow/settings/pdn.tcl $(FUNC_SDC) $(SHIFT_SDC)
 PLACE_INPUTS  += flow/scan_reorder.tcl
+SWAP_INPUTS   := flow/swap.tcl flow/extract.tcl flow/final_timing.tcl flow/port_reference.tcl $(COMMON_INPUTS) \
+                 flow/settings/place.tcl $(FUNC_SDC) $(SHIFT_SDC)
 CLOCK_INPUTS  := flow/clock_report.tcl $(COMMON_INPUTS) $(FUNC_SDC) $(SHIFT_SDC)
 
 # CLOCK TREE, ROUTING, FILL AND GDS
@@ -22,9 +24,32 @@ $(FLOW_DIR)/7_route.odb: $(FLOW_DIR)/6_cts.odb $(STAMPS)/route.sum
 	$(call layout,flow/route.tcl,$(FLOW_DIR)/7_route.log)
 endif
 
+# THRESHOLD SWAPS
+# A level that sets SWAP = 1 mends the last setup misses of its routed layout by threshold swaps alone
+# (flow/swap.tcl), and the final stage starts from that layout.
+ifeq ($(SWAP),1)
+FINISH_SOURCE := 7_swap
+$(FLOW_DIR)/7_swap.odb $(FLOW_DIR)/7_swap.def $(FLOW_DIR)/7_swap.timing.txt &: \
+		$(FLOW_DIR)/7_route.odb $(FLOW_DIR)/7_route.def $(STAMPS)/swap.sum
+	$(call layout,flow/swap.tcl,$(FLOW_DIR)/7_swap.log)
+else
+FINISH_SOURCE := 7_route
+endif
+swap: $(FLOW_DIR)/$(FINISH_SOURCE).odb
+
+# The stage must refuse a change other than a threshold swap: one buffer resized after the repair.
+.PHONY: swap-selftest
+swap-selftest: $(FLOW_DIR)/7_route.odb $(FLOW_DIR)/7_route.def
+	@log=$(FLOW_DIR)/7_swap_selftest.log; \
+	if SWAP_FAULT=resize $(call layout,flow/swap.tcl,$$log) > /dev/null 2>&1; then \
+	  echo "swap stage passed with a resized buffer"; exit 1; \
+	elif ! grep -q 'changes other than threshold swaps' $$log; then \
+	  echo "swap stage stopped on the resized buffer without its verdict"; exit 1; \
+	else echo "swap stage refused the resized buffer, as it must"; fi
+
 $(FLOW_DIR)/8_final.odb $(FLOW_DIR)/8_final.def $(FLOW_DIR)/8_final.v $(FLOW_DIR)/8_final.gds $(FLOW_DIR)/8_final.spef &: \
-		$(FLOW_DIR)/7_route.odb $(STAMPS)/finish.sum
-	$(call layout,flow/finish.tcl,$(FLOW_DIR)/8_final.log)
+		$(FLOW_DIR)/$(FINISH_SOURCE).odb $(STAMPS)/finish.sum
+	FINISH_SOURCE=$(FINISH_SOURCE) $(call layout,flow/finish.tcl,$(FLOW_DIR)/8_final.log)
 
 $(FLOW_DIR)/6_cts.def: $(FLOW_DIR)/6_cts.odb
 $(FLOW_DIR)/7_route.def: $(FLOW_DIR)/7_route.odb

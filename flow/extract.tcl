@@ -8,7 +8,9 @@ foreach lef $cell_lefs {
 foreach macro $macro_masters {
     read_lef $platform_dir/lef/$macro.lef
 }
-read_def $flow_dir/8_final.def
+# The final stage's layout, or the stage that EXTRACT_STAGE names.
+set stage [expr {[info exists ::env(EXTRACT_STAGE)] ? $::env(EXTRACT_STAGE) : "8_final"}]
+read_def $flow_dir/$stage.def
 
 # VIA RESISTANCE
 # The technology LEF gives the cuts no resistance, and the extractor reads it from the cut layers alone, so the
@@ -21,4 +23,4 @@ dict for {layer ohms} $cut_resistance {
 # EXTRACTION
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-write_spef $flow_dir/8_final.spef
+write_spef $flow_dir/$stage.spef

@@ -2,7 +2,8 @@ source flow/settings/common.tcl
 source flow/settings/pdn.tcl
 
 read_libraries
-read_db $flow_dir/7_route.odb
+# The routed layout, or that of the threshold swaps after it where the level runs them.
+read_db $flow_dir/$::env(FINISH_SOURCE).odb
 set block [ord::get_db_block]
 
 # FILL

@@ -9,6 +9,9 @@ FUNC_SDC     := constraints/capricorn_lds_240_func.sdc
 SHIFT_SDC    := constraints/capricorn_lds_240_shift.sdc
 BUMP_FILE    := signoff/capricorn_lds_240.bumps.toml
 
+# The routed layout's last setup misses at the slow corner are mended by threshold swaps (flow/swap.tcl).
+SWAP         := 1
+
 # The pixel port registers stand inside the pass, so the clock report's late-register fault is planted on a
 # fabric register of the designed fabric tree.
 CLOCK_FAULTS := weak_memory_buffer late_fabric_register
