@@ -94,6 +94,7 @@ finish_step flow-pass
 finish_step flow-240
 step route-check-pass make LEVEL=lds_pass THREADS=4 check-route ROUTE_CHECK_STAGE=7_route
 step route-check-240 make LEVEL=capricorn_lds_240 THREADS=4 check-route ROUTE_CHECK_STAGE=7_route "${GRADE_VIEWS[@]}"
+step swap-selftest-240 make LEVEL=capricorn_lds_240 THREADS=4 swap-selftest "${GRADE_VIEWS[@]}"
 step signoff-early-pass signoff run signoff/lds_pass.toml --early build/lds_pass/flow/5_place.def -j 4 \
   --out "$CI_DIR/signoff-early-pass"
 step signoff-early-240 signoff run signoff/capricorn_lds_240.toml --early build/capricorn_lds_240/flow/5_place.def -j 4 \
