@@ -73,14 +73,14 @@ was not analysed.
 .. figure:: ir_map_pass.png
    :width: 90%
 
-   Drop of each rail in the pixel pass, from the whole sign-off run of run
-   record "Closure" (estimate). Red marks the limit.
+   Drop of each rail in the pixel pass, from the record run of run record
+   "Sign-off of the next release" (estimate). Red marks the limit.
 
 .. figure:: ir_map_solve.png
    :width: 90%
 
-   Drop of each rail in the solve, from the solve run of run record "Closure"
-   (estimate).
+   Drop of each rail in the solve, from the solve run of run record
+   "Sign-off of the next release" (estimate).
 
 Clocks
 ------
