@@ -61,6 +61,10 @@ run  what                            stage reached  WNS (ps)     TNS (ns)  hold 
 022  faults of releases 1.1 and      GDS            +16.3 final  0.0       +5.2 final    0         0 router   39,999
      1.2: mended RTL, both parts                    -4.6 final   -0.005    +9.1 final
      laid out at 76212da
+023  sign-off of the next release:   GDS, sign-off  +17.5 (SO)   0.0       +6.2 (SO)     0         0 router,  39,999
+     120 Hz part at 870e80c, PASS;                  +7.3 (SO)    0.0       +9.1 (SO)               0 deck
+     grade at 790bcdf with the
+     threshold swaps, OPEN (drop)
 ===  ==============================  =============  ===========  ========  ============  ========  =========  ==========
 
 WNS and hold are the flow's own, extracted after detailed routing, except
@@ -77,12 +81,12 @@ checkouts", "Flow timing against sign-off", "Hold buffers at their causes",
 part unchanged by the grade", "First placement of the 240 Hz grade", "First
 full pass of the 240 Hz grade", "RTL freeze of the 240 Hz grade", "Clean
 build of the 240 Hz grade", "Closure of the 240 Hz grade", "Release 1.1",
-"Causes of the coverage differences", "Release 1.2" and "Faults of releases
-1.1 and 1.2".
+"Causes of the coverage differences", "Release 1.2", "Faults of releases 1.1
+and 1.2" and "Sign-off of the next release".
 Rows 012 to 019 are the 240 Hz grade's, with the
-figures of each level marked; the areas of row 012 are synthesis's. Row 022
-gives the 120 Hz part on its first line and the grade's top on its second,
-whose area was not taken.
+figures of each level marked; the areas of row 012 are synthesis's. Rows 022
+and 023 give the 120 Hz part on their first line and the grade's top on their
+second, whose area was not taken.
 
 signoff.csv holds the main figures of the whole sign-off run, for the record
 check to compare later runs with. It is generated: `make signoff

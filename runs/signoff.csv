@@ -29,20 +29,20 @@ capricorn_lds_240,bench_pixels_per_kcycle,4000
 capricorn_lds_240,bench_solve_cycles,49180
 capricorn_lds_240,bench_solve_end_ns,62347
 capricorn_lds_240,bench_solve_start_ns,27231
-capricorn_lds_240,cell_area_um2,16329.8
+capricorn_lds_240,cell_area_um2,16313.8
 capricorn_lds_240,core_area_um2,66654.4
 capricorn_lds_240,die_area_um2,68936.3
 capricorn_lds_240,die_aspect,1.39951
-capricorn_lds_240,excepted_endpoints,44202
+capricorn_lds_240,excepted_endpoints,44236
 capricorn_lds_240,exceptions,19
-capricorn_lds_240,hold_slack_ns,0.007583
+capricorn_lds_240,hold_slack_ns,0.009114
 capricorn_lds_240,max_delays_ns,0.714
 capricorn_lds_240,period_ns,0.714
-capricorn_lds_240,power_mw,119.536
-capricorn_lds_240,setup_slack_ns,0.00723
-capricorn_lds_240,synth_cells,89858
-capricorn_lds_240,timed_endpoints,115719
-capricorn_lds_240,wire_length_um,931301
+capricorn_lds_240,power_mw,119.926
+capricorn_lds_240,setup_slack_ns,0.00732
+capricorn_lds_240,synth_cells,88848
+capricorn_lds_240,timed_endpoints,115804
+capricorn_lds_240,wire_length_um,939579
 capricorn_lds_eco,bench_cycles,151986
 capricorn_lds_eco,bench_pass_end_ns,108308
 capricorn_lds_eco,bench_pass_start_ns,64440
