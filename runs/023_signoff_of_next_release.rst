@@ -141,7 +141,23 @@ each supply strap of `u_pass`, and gives the same 35.4 mV (5.06%) on VDD and
 27.3 mV (3.90%) on VSS as release 1.1's run, so the two 'tool:' rows stay
 open, with the flat analysis of both levels standing in:
 
-{FLAT}
+.. code-block:: text
+
+   workload  rail  pass cells (mV)  top cells (mV)  sign-off at u_pass (mV)
+   pass      VDD   4.53             8.69            35.4
+   pass      VSS   4.87             9.74            27.3
+   solve     VDD   4.68             9.06            35.5
+   solve     VSS   4.89             10.47           27.4
+
+(make grade-ir-flat in the same make signoff-240, calibrated to sign-off's
+figures on the top alone within 0.5 mV; limit 16.8 mV, 2.4% of 0.7 V.) The IR
+sum (make grade-ir) failed as before, since it adds the pass's own drop to
+sign-off's reading at u_pass; its row stays in signoff/pending.
+
+The grade's generated tables of the integration notes (make grade-tables)
+could not be made from this run, since they read the flat clock report at TT,
+which fails (below); they remain those of release 1.1's run, which their
+captions name.
 
 Own checks of the grade
 -----------------------
