@@ -204,9 +204,9 @@ module capricorn_lds
   logic [1:0] tap_sof_frame;
   logic       tap_sof_queued;
   logic [1:0] tap_queued_frame;
-  logic       tap_queued_cut;
-  logic       tap_second_queued;
-  logic [1:0] tap_second_frame;
+  logic [TAP_QUEUE_DEPTH-1:0]   tap_queued_seen;
+  logic [TAP_QUEUE_DEPTH-1:0]   tap_queued_flight;
+  logic [2*TAP_QUEUE_DEPTH-1:0] tap_queued_frames;
   cfg_t       tap_cfg;
   logic       tap_sof_grant;
   logic       tap_slot;
@@ -246,9 +246,9 @@ module capricorn_lds
     .tap_sof_frame      (tap_sof_frame),
     .tap_sof_queued     (tap_sof_queued),
     .tap_queued_frame   (tap_queued_frame),
-    .tap_queued_cut     (tap_queued_cut),
-    .tap_second_queued  (tap_second_queued),
-    .tap_second_frame   (tap_second_frame),
+    .tap_queued_seen    (tap_queued_seen),
+    .tap_queued_flight  (tap_queued_flight),
+    .tap_queued_frames  (tap_queued_frames),
     .tap_cfg            (tap_cfg),
     .tap_sof_grant      (tap_sof_grant),
     .tap_slot           (tap_slot),
@@ -309,9 +309,9 @@ module capricorn_lds
     .tap_sof_frame      (tap_sof_frame),
     .tap_sof_queued     (tap_sof_queued),
     .tap_queued_frame   (tap_queued_frame),
-    .tap_queued_cut     (tap_queued_cut),
-    .tap_second_queued  (tap_second_queued),
-    .tap_second_frame   (tap_second_frame),
+    .tap_queued_seen    (tap_queued_seen),
+    .tap_queued_flight  (tap_queued_flight),
+    .tap_queued_frames  (tap_queued_frames),
     .tap_cfg            (tap_cfg),
     .tap_sof_grant      (tap_sof_grant),
     .tap_slot           (tap_slot),

@@ -191,36 +191,30 @@ module lds_cfg_cdc
   logic       status_request_seen;
   logic [8:0] status_copy_state;
 
+  // The fabric side of this crossing ignores the fabric's reset, so the
+  // handshake runs on through it and the first read after it finds a fresh
+  // snapshot. It is cleared while the core is in reset, as the core's own
+  // state and counts are then cleared too.
   lds_sync u_status_request_sync (
     .clk (fabric_clk),
-    .rst (fabric_rst),
+    .rst (1'b0),
     .d   (status_request),
     .q   (status_request_seen)
   );
 
-  // The snapshot reads as zero while the core is in reset, as the core's own
-  // state and counts are then cleared.
   always_ff @(posedge fabric_clk) begin
-    if (fabric_rst) begin
+    if (core_in_reset) begin
       status_ack <= 1'b0;
       status_copy_state <= '0;
       status_events <= '0;
       status_events2 <= '0;
-    end else begin
-      if (status_request_seen && !status_ack) begin
-        status_ack <= 1'b1;
-        status_copy_state <= status_hold_state;
-        status_events <= status_hold_events;
-        status_events2 <= status_hold_events2;
-      end else if (!status_request_seen && status_ack) begin
-        status_ack <= 1'b0;
-      end
-
-      if (core_in_reset) begin
-        status_copy_state <= '0;
-        status_events <= '0;
-        status_events2 <= '0;
-      end
+    end else if (status_request_seen && !status_ack) begin
+      status_ack <= 1'b1;
+      status_copy_state <= status_hold_state;
+      status_events <= status_hold_events;
+      status_events2 <= status_hold_events2;
+    end else if (!status_request_seen && status_ack) begin
+      status_ack <= 1'b0;
     end
   end
 

@@ -40,4 +40,7 @@ package lds_pkg;
   localparam int GRADE_LANES      = `LDS_LANES;
   localparam int PASS_SCAN_CHAINS = 8;    // chains inside the hardened pixel pass
 
+  // TAP QUEUE
+  localparam int TAP_QUEUE_DEPTH  = 8;    // beats, and so sofs, waiting for the collector
+
 endpackage

@@ -1,9 +1,7 @@
 // Frame sequencer: slot ownership, phase starts, kernel load grant and event counts.
 module lds_sequencer
   import lds_pkg::*;
-#(
-  parameter int LANES = GRADE_LANES
-) (
+(
   input  logic        clk,
   input  logic        rst,
   input  cfg_t        cfg_live,
@@ -13,9 +11,9 @@ module lds_sequencer
   input  logic [1:0]  tap_sof_frame,
   input  logic        tap_sof_queued,     // a sof waits in the collector
   input  logic [1:0]  tap_queued_frame,   // index of the oldest such sof
-  input  logic        tap_queued_cut,     // the oldest cuts the frame before it
-  input  logic        tap_second_queued,
-  input  logic [1:0]  tap_second_frame,
+  input  logic [TAP_QUEUE_DEPTH-1:0]   tap_queued_seen,
+  input  logic [TAP_QUEUE_DEPTH-1:0]   tap_queued_flight,
+  input  logic [2*TAP_QUEUE_DEPTH-1:0] tap_queued_frames,
   input  cfg_t        tap_cfg,
   output logic        tap_sof_grant,
   output logic        tap_slot,
@@ -160,12 +158,7 @@ module lds_sequencer
   logic pass_pending;
   logic pass_decide;
   logic pass_skip;
-  logic head_free;          // oldest queued sof, its slot free
-  logic second_free;        // the sof behind it, its slot free or being freed
-  logic head_seen;
-  logic second_seen;
-  logic head_in_flight;
-  logic second_in_flight;
+  logic [TAP_QUEUE_DEPTH-1:0] queued_match;
   logic tap_seen;
   logic tap_in_flight;
   logic tap_window;         // seen, not yet in flight
@@ -182,12 +175,12 @@ module lds_sequencer
   logic start_build;
 
   // The newest tap frame of an index decides for a pixel sof of that index:
-  // a queued tap sof once it is in flight, the second before the oldest,
-  // else the latest tap frame taken, also after it ended incomplete and freed
-  // its slot, else the frame in the older slot. Of the frames taken only the
-  // latest can be newer than the older slot's, since a third one needs that
-  // slot. A tap frame still in collection counts as in flight, because its
-  // last statistics writes trail its last beat.
+  // a queued tap sof once it is in flight, else the latest tap frame taken,
+  // also after it ended incomplete and freed its slot, else the frame in the
+  // older slot. Of the frames taken only the latest can be newer than the
+  // older slot's, since a third one needs that slot. A tap frame still in
+  // collection counts as in flight, because its last statistics writes trail
+  // its last beat.
   assign newest_match = slot_index[newest_slot] == pass_sof_frame;
   assign older_match = slot_busy[older_slot] & (slot_index[older_slot] == pass_sof_frame) & ~newest_match;
   assign newest_open = newest_match & slot_busy[newest_slot] & ~slot_passed[newest_slot];
@@ -196,65 +189,26 @@ module lds_sequencer
   assign pass_pending = newest_open | older_open;
 
   // QUEUED SOFS
-  // Slots alternate, so the oldest queued sof takes the next slot, which is
-  // the older one, and the sof behind it the newest slot. That slot is free
-  // or will be as soon as the oldest sof's cut frame has drained. A sof
-  // further back waits for a slot that one ahead of it takes, and is exempt
-  // until it moves up. A sof that waits for its own slot is not seen.
-  assign head_free = tap_sof_queued & ~slot_busy[next_slot];
-  assign second_free = tap_second_queued & (~slot_busy[newest_slot] | tap_queued_cut);
-  assign head_seen = head_free & (tap_queued_frame == pass_sof_frame);
-  assign second_seen = second_free & (tap_second_frame == pass_sof_frame);
-  assign tap_seen = head_seen | second_seen;
-
-  // TAP WINDOW
-  // At four lanes a queued sof with a free slot is in flight at once, from
-  // the third cycle after its transfer. At two lanes it is in flight from its
-  // third cycle with the slot free. Before that it only keeps the older field
-  // of its index in the banks from being used again, so a pixel sof of that
-  // index with no pending frame passes at unity. The second sof's count moves
-  // up with it when the oldest is taken.
-  if (LANES == 4) begin : gen_window_grade
-    assign head_in_flight = head_seen;
-    assign second_in_flight = second_seen;
-  end else begin : gen_window_released
-    logic [1:0] head_age;
-    logic [1:0] second_age;
-
-    always_ff @(posedge clk) begin
-      if (rst) begin
-        head_age <= '0;
-        second_age <= '0;
-      end else begin
-        if (tap_take) begin
-          head_age <= second_free ? second_age + {1'b0, ~second_age[1]} : 2'd0;
-        end else if (!head_free) begin
-          head_age <= '0;
-        end else if (!head_age[1]) begin
-          head_age <= head_age + 2'd1;
-        end
-
-        if (tap_take || !second_free) begin
-          second_age <= '0;
-        end else if (!second_age[1]) begin
-          second_age <= second_age + 2'd1;
-        end
-      end
+  // Every sof in the collector's queue is newer than the frames in the
+  // slots, whatever it waits for. It keeps the field of its index from being
+  // used again from its entry, and is in flight from its third cycle at two
+  // lanes, at once at four.
+  always_comb begin
+    for (int entry = 0; entry < TAP_QUEUE_DEPTH; entry++) begin
+      queued_match[entry] = tap_queued_frames[2*entry +: 2] == pass_sof_frame;
     end
-
-    assign head_in_flight = head_seen & head_age[1];
-    assign second_in_flight = second_seen & second_age[1];
   end
 
-  assign tap_in_flight = head_in_flight | second_in_flight;
+  assign tap_seen = |(tap_queued_seen & queued_match);
+  assign tap_in_flight = |(tap_queued_flight & queued_match);
   assign tap_window = tap_seen & ~tap_in_flight;
 
   // GRANTS
   assign field_again = field_valid & ~field_superseded & (field_index == pass_sof_frame);
   assign pass_decide = pass_sof_request & ~pass_active & ~pass_sof_grant;
-  // A skip by a queued sof needs the second one, since the oldest counts only
-  // while the older slot is free.
-  assign pass_skip = pass_decide & (newest_match | second_in_flight) & slot_busy[older_slot] & ~slot_passed[older_slot];
+  // A queued sof in flight ends the older slot's pass too, since the oldest
+  // queued sof may wait for that very slot.
+  assign pass_skip = pass_decide & (newest_match | tap_in_flight) & slot_busy[older_slot] & ~slot_passed[older_slot];
   assign pass_grant_field = pass_decide & ~tap_in_flight & pass_pending & slot_built[pass_target] & field_valid & (field_slot == pass_target);
   assign pass_grant_again = pass_decide & ~tap_seen & ~pass_pending & field_again;
   assign pass_grant_unity = pass_decide & ~tap_in_flight & ~pass_pending & (tap_window | ~field_again);
@@ -577,9 +531,9 @@ module lds_sequencer
   tap_done_owned: assert property (@(posedge clk) disable iff (!checks_on || rst !== 1'b0) tap_frame_done |-> slot_busy[tap_done_slot] && !slot_complete[tap_done_slot]);
   tap_queued_head: assert property (@(posedge clk) disable iff (!checks_on || rst !== 1'b0) tap_sof_request |-> tap_sof_queued && tap_queued_frame == tap_sof_frame);
   pass_grant_single: assert property (@(posedge clk) disable iff (!checks_on || rst !== 1'b0) $onehot0({pass_grant_field, pass_grant_unity, pass_grant_again}));
-  skip_no_build: assert property (@(posedge clk) disable iff (!checks_on || rst !== 1'b0) pass_skip |-> !start_build && !pass_grant_field && !head_seen);
-  skip_queued_holds: assert property (@(posedge clk) disable iff (!checks_on || rst !== 1'b0) pass_skip && !newest_match |-> second_in_flight && !pass_grant_unity && !pass_grant_again);
-  second_slot_open: assert property (@(posedge clk) disable iff (!checks_on || rst !== 1'b0) tap_sof_queued && tap_queued_cut |-> !slot_complete[newest_slot]);
+  skip_no_build: assert property (@(posedge clk) disable iff (!checks_on || rst !== 1'b0) pass_skip |-> !start_build && !pass_grant_field);
+  skip_queued_holds: assert property (@(posedge clk) disable iff (!checks_on || rst !== 1'b0) pass_skip && !newest_match |-> tap_in_flight && !pass_grant_unity && !pass_grant_again);
+  queued_flight_seen: assert property (@(posedge clk) disable iff (!checks_on || rst !== 1'b0) (tap_queued_flight & ~tap_queued_seen) == '0);
   field_newest: assert property (@(posedge clk) disable iff (!checks_on || rst !== 1'b0) pass_grant_field |-> !(pass_target == older_slot && newest_match));
   again_newest: assert property (@(posedge clk) disable iff (!checks_on || rst !== 1'b0) pass_grant_again |-> !(slot_busy[newest_slot] && newest_match && field_slot != newest_slot) && !(older_match && field_slot != older_slot));
 

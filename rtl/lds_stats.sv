@@ -1,7 +1,9 @@
 // Statistics collector on the tap, zone peak and mean of both subframes.
 module lds_stats
   import lds_pkg::*;
-(
+#(
+  parameter int LANES = GRADE_LANES
+) (
   input  logic         clk,
   input  logic         rst,
   input  logic         rst_early,
@@ -23,9 +25,9 @@ module lds_stats
   output logic [1:0]   tap_sof_frame,
   output logic         tap_sof_queued,
   output logic [1:0]   tap_queued_frame,
-  output logic         tap_queued_cut,
-  output logic         tap_second_queued,
-  output logic [1:0]   tap_second_frame,
+  output logic [TAP_QUEUE_DEPTH-1:0]   tap_queued_seen,      // an entry holds a sof
+  output logic [TAP_QUEUE_DEPTH-1:0]   tap_queued_flight,    // and that sof is in flight
+  output logic [2*TAP_QUEUE_DEPTH-1:0] tap_queued_frames,
   output cfg_t         tap_cfg,
   input  logic         tap_sof_grant,
   input  logic         tap_slot,
@@ -44,7 +46,7 @@ module lds_stats
   output logic [63:0]  stats_wdata
 );
 
-  localparam int FIFO_DEPTH = 8;
+  localparam int FIFO_DEPTH = TAP_QUEUE_DEPTH;
   localparam int FIFO_READY_LIMIT = FIFO_DEPTH - 3;   // room for the beats in flight behind a registered ready
 
   typedef struct packed {
@@ -237,7 +239,6 @@ module lds_stats
   logic        class_valid;
   logic [11:0] class_value [4];
   logic        class_sof;
-  logic        class_cut;          // the sof cuts the frame before it short
   logic [1:0]  class_frame;
   logic        class_segment_first;
   logic        class_segment_last;
@@ -262,7 +263,6 @@ module lds_stats
   always_ff @(posedge clk) begin
     class_value <= pixel_value;
     class_sof <= port_sof;
-    class_cut <= frame_active;
     class_frame <= port_frame;
     class_segment_first <= beat_start | (zone_beat == 5'd0);
     class_segment_last <= beat_start ? start_segment_last : at_segment_last;
@@ -334,16 +334,15 @@ module lds_stats
   end
 
   // QUEUED SOFS
-  // A sof that cuts a frame short waits in the queue while the cut frame's
-  // statistics drain, and the sequencer must count it as in flight from its
-  // entry, so the indices of the queued sofs are kept in order beside it.
-  // The sequencer reads the oldest two, and whether the oldest cuts the
-  // frame before it, since that frame then frees the second one's slot.
+  // A sof waits in the queue while a cut frame's statistics drain or its
+  // slot is owned, and the sequencer must count every queued sof as in
+  // flight from its entry, so the indices of the queued sofs are kept beside
+  // the queue. At two lanes an entry is in flight from its third cycle.
   logic [1:0] sof_frames [FIFO_DEPTH];
-  logic       sof_cuts [FIFO_DEPTH];
+  logic       sof_valid [FIFO_DEPTH];
+  logic [1:0] sof_age [FIFO_DEPTH];
   logic [2:0] sof_write;
   logic [2:0] sof_read;
-  logic [2:0] sof_second;      // sof_read + 1
   logic [3:0] sof_count;
   logic [3:0] sof_count_next;
   logic       sof_push;
@@ -354,7 +353,6 @@ module lds_stats
   always_ff @(posedge clk) begin
     if (sof_push) begin
       sof_frames[sof_write] <= class_frame;
-      sof_cuts[sof_write] <= class_cut;
     end
   end
 
@@ -362,23 +360,44 @@ module lds_stats
     if (rst) begin
       sof_write <= '0;
       sof_read <= '0;
-      sof_second <= 3'd1;
       sof_count <= '0;
       tap_sof_queued <= 1'b0;
-      tap_second_queued <= 1'b0;
     end else begin
       sof_write <= sof_write + {2'd0, sof_push};
       sof_read <= sof_read + {2'd0, pop_sof};
-      sof_second <= sof_second + {2'd0, pop_sof};
       sof_count <= sof_count_next;
       tap_sof_queued <= (sof_count_next != 4'd0);
-      tap_second_queued <= (sof_count_next > 4'd1);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int entry = 0; entry < FIFO_DEPTH; entry++) begin
+      if (rst) begin
+        sof_valid[entry] <= 1'b0;
+        sof_age[entry] <= '0;
+      end else if (sof_push && sof_write == 3'(entry)) begin
+        sof_valid[entry] <= 1'b1;
+        sof_age[entry] <= '0;
+      end else begin
+        if (pop_sof && sof_read == 3'(entry)) begin
+          sof_valid[entry] <= 1'b0;
+        end
+        if (!sof_age[entry][1]) begin
+          sof_age[entry] <= sof_age[entry] + 2'd1;
+        end
+      end
+    end
+  end
+
+  always_comb begin
+    for (int entry = 0; entry < FIFO_DEPTH; entry++) begin
+      tap_queued_seen[entry] = sof_valid[entry];
+      tap_queued_flight[entry] = sof_valid[entry] & ((LANES == 4) | sof_age[entry][1]);
+      tap_queued_frames[2*entry +: 2] = sof_frames[entry];
     end
   end
 
   assign tap_queued_frame = sof_frames[sof_read];
-  assign tap_queued_cut = sof_cuts[sof_read];
-  assign tap_second_frame = sof_frames[sof_second];
 
   // TAP READY
   // The next beat after a frame's last one should be a sof. When the slot it
@@ -748,8 +767,7 @@ module lds_stats
   idle_head_is_sof: assert property (@(posedge clk) disable iff (!checks_on || rst !== 1'b0) !((collect_state == COLLECT_IDLE) && head_valid && !head.sof));
   sof_queue_no_overflow: assert property (@(posedge clk) disable iff (!checks_on || rst !== 1'b0) !(sof_push && !pop_sof && sof_count == 4'(FIFO_DEPTH)));
   sof_popped_queued: assert property (@(posedge clk) disable iff (!checks_on || rst !== 1'b0) pop_sof |-> tap_sof_queued && tap_queued_frame == head.frame);
-  sof_flags_count: assert property (@(posedge clk) disable iff (!checks_on || rst !== 1'b0) tap_sof_queued == (sof_count != 4'd0) && tap_second_queued == (sof_count > 4'd1));
-  sof_cut_aborts: assert property (@(posedge clk) disable iff (!checks_on || rst !== 1'b0) (collect_state == COLLECT_RUN) && head_valid && head.sof |-> tap_queued_cut);
+  sof_flags_count: assert property (@(posedge clk) disable iff (!checks_on || rst !== 1'b0) tap_sof_queued == (sof_count != 4'd0) && $countones(tap_queued_seen) == 32'(sof_count));
   shadow_not_overrun: assert property (@(posedge clk) disable iff (!checks_on || rst !== 1'b0) !(shadow_load && read_remaining > 6'd1));
 
 endmodule
