@@ -176,21 +176,23 @@ no complete tap frame with index k in flight    frame passed at unity gain,
 
 The newest tap frame with index k decides. A pixel sof waits for that frame's
 field, also while an older tap frame with index k is pending or after one has
-ended incomplete, and passes at unity gain if the newest ends incomplete. In
-the rules of this section a tap frame counts from the cycle in which its sof is
-in flight (below).
+ended incomplete, and passes at unity gain if the newest ends incomplete.
 
 A pixel sof whose index is that of a newer tap frame than a frame not yet shown
 ends the older frame's pass as skipped (`EVENTS.SKIPPED`), so that its buffers
 are freed. This holds also when the newer tap frame has ended incomplete and
-freed its slot. A sof that ends a pass early ends it in the same way. Unity
-gain passes every pixel unchanged. A frame passed at unity takes its size from
-the committed set at its sof beat; every other frame from its own tap frame's
-set.
+freed its slot, and when its sof still waits inside the block for the slot of
+the older frame. A tap frame is newer from the transfer of its sof, and the
+skip acts once that sof is in flight (below). The skipped frame's slot is free
+once its solve, its link and a field build of it that is already running have
+ended, and a sof waiting for that slot then takes it. A sof that ends a pass
+early ends it in the same way. Unity gain passes every pixel unchanged. A
+frame passed at unity takes its size from the committed set at its sof beat;
+every other frame from its own tap frame's set.
 
 A field counts as built while the field banks hold it (`STATE` bits 8 and
 7:6), also after a pass of its frame has ended, cut short or complete, until a
-newer tap frame with its index counts. A newer tap frame that counts while the
+newer tap frame with its index is taken. A newer tap frame taken while the
 field is being built keeps it from being used at all. A later sof with the
 field's index, such as one that restarts the frame, is therefore compensated
 with it again, with the size and normalization that the field was built with,
@@ -211,15 +213,14 @@ a few cycles longer. The state at the sof beat is the state in the cycle in
 which the sequencer sees the request, the third cycle after the sof is first
 offered when no frame is running.
 
-A tap sof is in flight from the third cycle after its transfer. This holds also
-for a sof that cuts a frame short and waits inside the block while the cut
-frame's statistics are written, and for one queued behind another such sof.
-Only a tap sof that waits inside for its own slot (see "Statistics tap") is in
-flight later, from the first cycle in which that slot is free. In the 120 Hz
-part both start two cycles later, from the fifth cycle after the transfer or
-the second cycle after the slot frees. A pixel sof with index k that is first
-offered between frames near the transfer of tap sof k is therefore decided as
-follows:
+A tap sof is in flight from the third cycle after its transfer, in the 120 Hz
+part from the fifth. This holds for every tap sof that the block has taken and
+not yet started, whatever it waits for inside the block: the statistics of a
+frame that it cut short, the sofs queued ahead of it, however many, or its own
+slot (see "Statistics tap"). From then on its frame counts in the table of
+outcomes above as a tap frame being collected. A pixel sof with index k that is
+first offered between frames near the transfer of tap sof k is therefore
+decided as follows:
 
 =============================  ======================  ==========================
 pixel sof k first offered       240 Hz grade            120 Hz part
@@ -503,8 +504,9 @@ solve's first read of the same buffer
 field builder and link on the power buffer      field builder first, the link takes the
                                                 free cycles; both complete
 tap sof of frame N+2 and pass N still running   tap held until pass N ends
-pixel sof with the index of a newer tap frame   older pass ends as skipped
-and an older frame not yet shown
+pixel sof with the index of a newer tap frame   older pass ends as skipped, also when the
+and an older frame not yet shown                newer frame's sof waits inside for the
+                                                older frame's slot, which the skip frees
 pixel sof with the index of the field in the    frame compensated with that field, and the
 banks after its pass, and a field build of a    field build waits until that pass ends
 newer frame
@@ -518,7 +520,8 @@ that holds the field build of an older frame    dropped, and no build starts in 
                                                 later tap frame get fields of their own
 pixel sof with the index of the field in the    held for the newer tap frame's field, unity
 banks, after a newer tap frame of that index    gain if it ends incomplete; also when that
-counts                                          tap frame counted during the field's build
+is taken                                        tap frame was taken during the field's
+                                                build
 pixel sof k between frames near the transfer    by the cycle in which the pixel sof is first
 of tap sof k                                    offered ("Pixel stream")
 core reset and a kernel write in flight         ERROR; the write may or may not be in the

@@ -224,8 +224,7 @@ Frame ownership
 - An incomplete tap frame frees its slot at once. Its solve, link and field
   build count as done, and a pixel frame with its index passes at unity gain.
 - A pass ends at its last beat, at an early pixel sof, or as skipped when a
-  pixel sof arrives with the index of a newer tap frame, counting a tap sof in
-  flight.
+  pixel sof arrives with the index of a newer tap frame.
 - A pass can also read a field whose frame has already passed, while the
   field banks still hold it (interface, "Pixel stream"). No field build starts
   while any compensated pass runs.
