@@ -590,11 +590,10 @@ faults put back (signoff/capricorn_lds.toml and signoff/capricorn_lds_240.toml,
      - A tap sof that cuts a frame short waits in the collector while the cut
        frame's statistics drain, and is not in flight for up to about 20
        cycles, so a pixel sof of its index passes at unity.
-     - The collector keeps the frame indices of its queued sofs and shows the
-       two oldest to the sequencer, which counts each in flight from the
-       third cycle after its transfer (four lanes) or from the fifth (two
-       lanes) unless it waits for its own slot. A pixel sof with the index of
-       such a sof skips an unshown older frame.
+     - The collector keeps the frame indices of its queued sofs and shows
+       them to the sequencer, which counts each in flight from the third
+       cycle after its transfer (four lanes) or from the fifth (two lanes). A
+       pixel sof with the index of such a sof skips an unshown older frame.
      - extended bench test=cut_in_flight and test=cut_chain
    * - F5
      - moderate
@@ -629,3 +628,49 @@ outcome the interface gives for the window, since such a tap sof is not yet
 in flight. The COMMIT against resets of either side in every cycle, skips
 beside builds, the record of a replaced field and the slot index after reset
 passed.
+
+Faults of the next release's first layout
+-----------------------------------------
+
+Three more faults were shown at the ports in the RTL from which both parts
+were first laid out for the next release (commit 76212da). Each is mended in
+the one RTL of both parts, and the table names the run of the extended bench
+that covers it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 8 34 34 18
+
+   * - id
+     - severity
+     - failing case
+     - fix
+     - covered by
+   * - F7
+     - serious
+     - A pixel sof with the index of a tap sof that waits inside for its own
+       slot skips nothing and passes at unity, and the tap stays held until
+       a pixel sof of an older index comes.
+     - Every tap sof taken and not yet started is in flight from the third
+       cycle after its transfer (fifth at two lanes), one that waits for its
+       own slot included. A pixel sof of its index skips the unshown frame in
+       that slot and waits for the new frame's field. The slot is freed once
+       the skipped frame's solve, link and running field build end.
+     - extended bench test=skip_waiting_sof at two and four lanes
+   * - F8
+     - moderate
+     - In a chain of cutting tap sofs the third and later sofs are in flight
+       late, so a pixel sof of such an index passes at unity at some
+       offsets. Only the two oldest queued sofs reached the sequencer.
+     - The collector shows the sequencer every queued sof, each in flight as
+       in F7.
+     - extended bench test=cut_chain_long
+   * - F9
+     - minor
+     - `EVENTS`, `EVENTS2` and `STATE` read 0 in the first read after a
+       fabric reset while the core runs. The crossing cleared its fabric copy
+       of the core's snapshot with the fabric reset.
+     - The fabric side of the status crossing is cleared only while the core
+       domain is in reset, so the status handshake runs on through a fabric
+       reset.
+     - extended bench test=status_fabric_reset
