@@ -352,8 +352,9 @@ Ranges: width 128 to 3840 in steps of 128, height 16 to 2160 in steps of 16,
 iterations 1 to 15. Every other field takes any value. A write of
 `FRAME_SIZE` or `SOLVE` outside these ranges gets ERROR.
 
-`STATE` (read from a snapshot of the core domain, at most 16 fabric cycles
-old):
+`STATE`, `EVENTS` and `EVENTS2` are read from a snapshot of the core domain
+that is at most 16 fabric cycles old at every read, the first read after a
+fabric reset included. `STATE` holds:
 
 ======  ==================================================================
 bits    content
@@ -451,11 +452,14 @@ core_rst_n           16 core_clk cycles    Tap, pixel and link state, frame slot
                                            the committed set when it leaves reset;
                                            until it arrives, its copy of the set
                                            is the one it held before the reset.
-fabric_rst_n         8 fabric_clk cycles   Registers to their reset values, which
-                     (with both clocks     become the committed set and are sent to
-                     running)              the core. A transfer in progress on the
-                                           bus is abandoned. The core keeps running
-                                           its frames.
+fabric_rst_n         8 fabric_clk cycles   Configuration and control registers to
+                     (with both clocks     their reset values, which become the
+                     running)              committed set and are sent to the core.
+                                           A transfer in progress on the bus is
+                                           abandoned. The core keeps running its
+                                           frames, and the snapshot behind
+                                           `STATE`, `EVENTS` and `EVENTS2` is not
+                                           cleared.
 ===================  ====================  ==========================================
 
 The minimum lengths cover the three synchronizer stages, one edge at every

@@ -315,6 +315,9 @@ fabric_clk     fabric_clk     2.5 ns func, 10 ns shift    75 ps uncertainty,
   acknowledge levels through two-stage synchronizers, data held stable), the
   state snapshot in the other direction, and kernel writes with the core's
   accept or reject.
+- The fabric reset does not clear the fabric side of the state snapshot. It
+  is cleared only while the core domain is in reset, as the core's own state
+  and counts are, so its handshake runs on through a fabric reset.
 - Full scan: every flip-flop except the reset synchronizers' is a scan
   flip-flop. 16 chains on `core_clk` and one on `fabric_clk` (bit 16). No chain
   mixes clocks.
