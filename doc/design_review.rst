@@ -25,7 +25,8 @@ First review
        the power buffer that pass N still needs, and a stalled laser link lets
        collect N+2 overwrite unsolved statistics.
      - A slot belongs to its frame from the first tap beat until the pass and
-       the link are done; the tap holds the sof of frame N+2 until then.
+       the link are done, and for a frame skipped during its field build
+       until that build ends; the tap holds the sof of frame N+2 until then.
      - bench test=backpressure; ownership assertions in the top
    * - L2, O1
      - serious

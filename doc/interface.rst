@@ -507,10 +507,13 @@ collector's last statistics write and the       the solve starts after that writ
 solve's first read of the same buffer
 field builder and link on the power buffer      field builder first, the link takes the
                                                 free cycles; both complete
-tap sof of frame N+2 and pass N still running   tap held until pass N ends
+tap sof of frame N+2 and pass N still running   tap held until pass N ends and link N is
+                                                done
 pixel sof with the index of a newer tap frame   older pass ends as skipped, also when the
 and an older frame not yet shown                newer frame's sof waits inside for the
-                                                older frame's slot, which the skip frees
+                                                older frame's slot; that slot is free once
+                                                the older frame's solve, link and a
+                                                running field build of it end
 pixel sof with the index of the field in the    frame compensated with that field, and the
 banks after its pass, and a field build of a    field build waits until that pass ends
 newer frame

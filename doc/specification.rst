@@ -219,7 +219,8 @@ Frame ownership
 ~~~~~~~~~~~~~~~
 
 - A slot is owned by frame N from its first tap beat until its pass has ended
-  and its link is done. Only then can frame N+2 start: the tap holds the sof
+  and its link is done, and, for a frame skipped while its field build runs,
+  until that build ends. Only then can frame N+2 start: the tap holds the sof
   of frame N+2 until slot N mod 2 is free.
 - An incomplete tap frame frees its slot at once. Its solve, link and field
   build count as done, and a pixel frame with its index passes at unity gain.
