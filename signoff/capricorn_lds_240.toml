@@ -111,7 +111,8 @@ files = ["tb/capricorn_lds_ext_tb.sv"]
 plusargs = ["+test=commit_reset_edge", "+test=state_fabric_reset", "+test=skip_incomplete", "+test=cut_in_flight",
             "+test=cut_chain", "+test=cut_chain_wait", "+test=newest_cut", "+test=newest_complete",
             "+test=newest_twice", "+test=skip_build_start", "+test=restart_pending", "+test=restart_skip",
-            "+test=restart_superseded"]
+            "+test=restart_superseded", "+test=skip_waiting_sof", "+test=cut_chain_long",
+            "+test=status_fabric_reset"]
 defines = {LDS_LANES = "4"}
 timescale = "1ns/1ps"
 

@@ -72,6 +72,7 @@ module capricorn_lds_ext_tb;
     int     beats;
     bit     pattern;           // checker made here instead of read from a file
     bit     complete;          // a link set follows
+    bit     loose;             // no sof: beats between frames, which the block drops
     longint start_cycle;
   } tap_job_t;
 
@@ -529,7 +530,7 @@ module capricorn_lds_ext_tb;
           stat_data = checker_beat(tap_job.width, tap_job.height, tap_beat);
         else
           stat_data = tap_memory[tap_beat];
-        stat_sof = flags[2];
+        stat_sof = flags[2] && !tap_job.loose;
         stat_eol = flags[1];
         stat_sub = flags[0];
         stat_frame = 2'(tap_job.index);
@@ -1116,6 +1117,7 @@ module capricorn_lds_ext_tb;
     job.beats = beats < 0 ? frame_beats(position) : beats;
     job.pattern = 0;
     job.complete = beats < 0;
+    job.loose = 0;
     job.start_cycle = core_cycle + delay;
     tap_queue.push_back(job);
   endtask
@@ -1162,6 +1164,22 @@ module capricorn_lds_ext_tb;
     job.beats = beats;
     job.pattern = 0;
     job.complete = 0;
+    job.loose = 0;
+    job.start_cycle = 0;
+    tap_queue.push_back(job);
+  endtask
+
+  // Beats with no sof after the end of a frame, which the block takes and drops.
+  task automatic queue_loose(input int beats);
+    tap_job_t job;
+    job.position = NONE;
+    job.index = 0;
+    job.width = 128;
+    job.height = 16;
+    job.beats = beats;
+    job.pattern = 0;
+    job.complete = 0;
+    job.loose = 1;
     job.start_cycle = 0;
     tap_queue.push_back(job);
   endtask
@@ -3596,6 +3614,354 @@ module capricorn_lds_ext_tb;
     $display("largest latency of a beat held to the bound: %0d cycles", max_latency);
   endtask
 
+  // SKIP BY A SOF THAT WAITS FOR ITS SLOT
+  // Tap frame 0 (index 0) is complete and never shown. Tap frame 1 follows it
+  // at once and is cut short by the sof of tap frame 2, which needs the slot
+  // of frame 0: that sof is taken at the port and waits inside. The reader
+  // skips frame 1, and the pixel sof of index 2, that of a tap frame newer
+  // than frame 0, must end the pass of frame 0 as skipped. Its slot is then
+  // freed, the tap takes the rest of frame 2, and pixel frame 2 waits for its
+  // field. Each trial starts with a core reset.
+  localparam int SKIP_WAIT_CUT_BEATS = 40;
+  int skip_wait_offsets [2] = '{170, 20};    // cycles from the transfer of tap sof 2
+
+  // A trial that hangs leaves tap frame 2 in the tap. The core reset drops
+  // its last beats, so no link set of it is expected.
+  task automatic skip_wait_abandon();
+    pulse_core_reset();
+    tap_lost[2] = 1;
+    wait_tap_idle();
+    wait_all();
+  endtask
+
+  task automatic skip_wait_trial(input int offset);
+    int beats_at_offer;
+    longint limit;
+    pulse_core_reset();
+    fabric_wait(STATE_AGE + 4);
+    clear_records();
+    other_outcome(0, 1, "compensated with the field of tap frame 0");
+    pass_offer_cycle[0] = 0;
+    core_wait(2);
+    queue_tap(0, -1, 4);
+    queue_tap(1, SKIP_WAIT_CUT_BEATS, 4);
+    queue_tap(2, -1, 4);
+    wait_tap_sof(2);
+    queue_pass_offered(0, 2, 2, 2, 2, tap_sof_cycle[2] + longint'(offset));
+    while (core_cycle < pass_offer_cycle[0] || pass_offer_cycle[0] == 0)
+      @(posedge core_clk);
+    beats_at_offer = tap_beats_sent[2];
+    $display("pixel sof of index 2 first offered %0d cycles after tap sof 2, with %0d of %0d beats of tap frame 2 taken",
+             pass_offer_cycle[0] - tap_sof_cycle[2], beats_at_offer, frame_beats(2));
+
+    // the frames as meant
+    if (tap_sof_cycle[1] - tap_last_cycle[0] > 4 || tap_sof_cycle[2] != tap_offer_cycle[2]
+        || tap_sof_cycle[2] - tap_sof_cycle[1] != longint'(SKIP_WAIT_CUT_BEATS))
+      fail($sformatf("tap sof 1 taken %0d cycles after the last beat of tap frame 0, tap sof 2 %0d cycles after its offer and %0d after tap sof 1, the run means at most 4, 0 and %0d",
+                     tap_sof_cycle[1] - tap_last_cycle[0], tap_sof_cycle[2] - tap_offer_cycle[2],
+                     tap_sof_cycle[2] - tap_sof_cycle[1], SKIP_WAIT_CUT_BEATS));
+    if (beats_at_offer >= frame_beats(2))
+      fail("tap frame 2 collected before the pixel sof of index 2, the run does not hold its sof for the slot of tap frame 0");
+
+    // the tap goes on after the skip
+    limit = pass_offer_cycle[0] + HANG_CYCLES;
+    while (!tap_done[2] && core_cycle < limit)
+      @(posedge core_clk);
+    if (!tap_done[2]) begin
+      fail($sformatf("hang: the tap holds tap frame 2 at beat %0d of %0d for %0d cycles after the pixel sof of index 2 was offered %0d cycles after tap sof 2, the slot of tap frame 0 is not freed",
+                     tap_beats_sent[2], frame_beats(2), HANG_CYCLES, offset));
+      if (pass_sof_taken[0] && pass_in_done[0])
+        report_restart(0, "sof of index 2, whose tap sof waits for the slot of tap frame 0");
+      else
+        fail("pass 0 not sent");
+      check_events(1, 0, 1, 0);
+      skip_wait_abandon();
+      return;
+    end
+    $display("tap frame 2 collected %0d cycles after the pixel sof of index 2 was offered and %0d cycles after the last beat of tap frame 0",
+             tap_last_cycle[2] - pass_offer_cycle[0], tap_last_cycle[2] - tap_last_cycle[0]);
+    wait_taken(0, 2, $sformatf("offered %0d cycles after tap sof 2, which waited for the slot of tap frame 0", offset));
+    wait_all();
+    check_offer(0, 2, offset);
+    check_passes(1);
+    if (pass_sof_cycle[0] <= tap_last_cycle[2])
+      fail($sformatf("pixel sof of index 2 taken %0d cycles before the last beat of tap frame 2, before its field could be built",
+                     tap_last_cycle[2] - pass_sof_cycle[0]));
+    if (!laser_done[0] || laser_started[1] || !laser_done[2])
+      fail("link sets are not those of tap frames 0 and 2");
+    report_restart(0, "sof of index 2, whose tap sof waited for the slot of tap frame 0, held for the field of tap frame 2");
+    check_events(1, 0, 1, 0);
+  endtask
+
+  task automatic run_skip_waiting_sof();
+    watchdog_cycles = 400000;
+    data_errors_by_pass = 1;
+    load_case("skip_waiting_sof", 3);
+    write_config(0);
+    kernel_load();
+    foreach (skip_wait_offsets[i])
+      skip_wait_trial(skip_wait_offsets[i]);
+    $display("largest latency of a beat held to the bound: %0d cycles", max_latency);
+  endtask
+
+  // LONG CHAINS OF CUTTING TAP SOFS
+  // Tap frame 0 (index 0) is cut after each of the lengths below by the sof
+  // of tap frame 1, tap frame 1 after its sof beat by that of tap frame 2,
+  // and tap frame 2 after its sof beat by that of tap frame 3 (index 3,
+  // complete). The three sofs come on consecutive core edges, and each waits
+  // inside while the statistics before it are written. Tap sof 3 is in flight
+  // from the third cycle after its transfer all the same, so a pixel sof of
+  // index 3 first offered SOF_WAIT_FROM or more cycles after that transfer
+  // waits for the field of tap frame 3, and one offered earlier passes at
+  // unity. Each trial starts with a core reset.
+  //
+  // A held sof waits for a solve and a field build, so a sof that is still
+  // held CHAIN_JUDGE_CYCLES after the last beat of tap frame 3 counts as
+  // held, and the next trial's reset withdraws it. The trials at
+  // CHAIN_FOLLOW_OFFSET and the unity trials run to the pass's end.
+  int long_chain_lengths [4] = '{2, 300, 650, 1000};
+  localparam int LONG_CHAIN_OFFSETS  = 41;
+  localparam int CHAIN_FOLLOW_OFFSET = 11;
+  localparam int CHAIN_JUDGE_CYCLES  = 200;
+  localparam int ONE_BEAT_FRAMES     = 5;     // tap frames 0 to 4, then tap frame 5 complete
+  localparam int ONE_BEAT_OFFSET     = 5;     // cycles from the transfer of tap sof 5
+
+  // The pixel sof that a trial left held is withdrawn while no port takes a
+  // transfer, so that the input is idle when the reset ends.
+  task automatic withdraw_reset();
+    fork
+      pulse_core_reset();
+      begin
+        core_wait(5);
+        #(DRIVE_DELAY);
+        pixel_queue.delete();
+        pixel_busy = 0;
+        pix_in_valid = 1'b0;
+        pix_in_sof = 1'b0;
+      end
+    join
+    fabric_wait(STATE_AGE + 4);
+    clear_records();
+    core_wait(2);
+  endtask
+
+  task automatic long_chain_trial(input int beats, input int offset, output bit came_unity);
+    bit unity;
+    bit follow;
+    int pass;
+    longint limit;
+    string seen;
+    string expected;
+    string verdict;
+    string taken;
+    string what;
+    unity = offset < SOF_WAIT_FROM;
+    follow = unity || offset == CHAIN_FOLLOW_OFFSET;
+    pass = unity ? 2 : 0;
+    what = $sformatf("tap frame 0 cut after %0d beats, then tap sofs 1, 2 and 3 on consecutive edges", beats);
+    withdraw_reset();
+    if (unity)
+      other_outcome(pass, 0, "compensated with the field of tap frame 3");
+    pass_offer_cycle[pass] = 0;
+    queue_tap(0, beats, 4);
+    queue_tap(1, 1, 4);
+    queue_tap(2, 1, 4);
+    queue_tap(3, -1, 4);
+    queue_pass(pass, 3, unity ? NONE : 3, 3, 3, 4 + longint'(beats) + 2 + longint'(offset));
+
+    // held or decided by the end of tap frame 3
+    limit = core_cycle + HANG_CYCLES;
+    while (!tap_done[3] && core_cycle < limit)
+      @(posedge core_clk);
+    if (!tap_done[3]) begin
+      fail($sformatf("hang: %s: the tap holds tap frame 3 at beat %0d of %0d for %0d cycles", what, tap_beats_sent[3],
+                     frame_beats(3), HANG_CYCLES));
+      $display("BENCH FAIL");
+      $finish;
+    end
+    limit = tap_last_cycle[3] + longint'(CHAIN_JUDGE_CYCLES);
+    while (!pass_sof_taken[pass] && core_cycle < limit)
+      @(posedge core_clk);
+    if (follow || pass_sof_taken[pass]) begin
+      wait_taken(pass, 3, $sformatf("offered %0d cycles after tap sof 3, %s", offset, what));
+      wait_all();
+      seen = outcome(pass);
+    end
+    else begin
+      seen = "held";
+    end
+    came_unity = seen == "unity";
+    expected = unity ? "unity" : follow ? "compensated" : "held";
+    taken = "";
+    if (pass_sof_taken[pass])
+      taken = $sformatf("taken %0d cycles after its offer, ", pass_sof_cycle[pass] - pass_offer_cycle[pass]);
+    $display("cut after %0d beats, pixel sof offered %0d cycles after tap sof 3: %s%s", beats,
+             pass_offer_cycle[pass] - tap_sof_cycle[3], taken, seen);
+
+    // the chain as meant
+    if (tap_sof_cycle[0] != tap_offer_cycle[0] || tap_sof_cycle[1] - tap_sof_cycle[0] != longint'(beats)
+        || tap_sof_cycle[2] != tap_sof_cycle[1] + 1 || tap_sof_cycle[3] != tap_sof_cycle[2] + 1)
+      fail($sformatf("tap sofs 1, 2 and 3 taken %0d, %0d and %0d cycles after tap sof 0, the run means %0d, %0d and %0d",
+                     tap_sof_cycle[1] - tap_sof_cycle[0], tap_sof_cycle[2] - tap_sof_cycle[0],
+                     tap_sof_cycle[3] - tap_sof_cycle[0], beats, beats + 1, beats + 2));
+    if (pass_offer_cycle[pass] - tap_sof_cycle[3] != longint'(offset))
+      fail($sformatf("pixel sof offered %0d cycles after tap sof 3, the run means %0d", pass_offer_cycle[pass] - tap_sof_cycle[3],
+                     offset));
+
+    if (seen != expected) begin
+      verdict = seen == "held" ? "was still held after the last beat of tap frame 3" : {"came out ", seen};
+      fail($sformatf("%s: pixel sof 3 offered %0d cycles after tap sof 3 %s, the interface gives %s (%0d of %0d beats differ from the model)",
+                     what, offset, verdict, unity ? "unity" : "a wait for that tap frame's field", pass_data_errors[pass],
+                     pass_out_beats[pass]));
+    end
+    if (follow && !laser_done[3])
+      fail($sformatf("%s: no link set of tap frame 3", what));
+    check_events(3, unity ? 1 : 0, 0, 0);
+    if (seen == "held" && pass_sof_taken[pass])
+      fail($sformatf("%s: pixel sof 3 offered %0d cycles after tap sof 3 taken %0d cycles after its offer, before the field of tap frame 3 could be built",
+                     what, offset, pass_sof_cycle[pass] - pass_offer_cycle[pass]));
+  endtask
+
+  // Five one-beat tap frames on consecutive edges, each cut by the next sof,
+  // and tap frame 5 (index 1) complete. The pixel sof of index 1, offered
+  // ONE_BEAT_OFFSET cycles after tap sof 5, waits for its field.
+  task automatic one_beat_chain();
+    withdraw_reset();
+    pass_offer_cycle[1] = 0;
+    for (int n = 0; n < ONE_BEAT_FRAMES; n++)
+      queue_tap(n, 1, 4);
+    queue_tap(ONE_BEAT_FRAMES, -1, 4);
+    queue_pass(1, ONE_BEAT_FRAMES, ONE_BEAT_FRAMES, ONE_BEAT_FRAMES % 4, ONE_BEAT_FRAMES,
+               4 + longint'(ONE_BEAT_FRAMES) + longint'(ONE_BEAT_OFFSET));
+    wait_taken(1, ONE_BEAT_FRAMES % 4, $sformatf("offered %0d cycles after tap sof %0d, behind %0d one-beat frames",
+                                                ONE_BEAT_OFFSET, ONE_BEAT_FRAMES, ONE_BEAT_FRAMES));
+    wait_all();
+    for (int n = 1; n <= ONE_BEAT_FRAMES; n++)
+      if (tap_sof_cycle[n] != tap_sof_cycle[0] + longint'(n))
+        fail($sformatf("tap sof %0d taken %0d cycles after tap sof 0, the run means %0d", n, tap_sof_cycle[n] - tap_sof_cycle[0], n));
+    check_offer(1, ONE_BEAT_FRAMES, ONE_BEAT_OFFSET);
+    if (pass_out_beats[1] != pass_beats[1])
+      fail($sformatf("pass 1: %0d beats out of %0d", pass_out_beats[1], pass_beats[1]));
+    if (!laser_done[ONE_BEAT_FRAMES] || laser_sets != 1)
+      fail($sformatf("%0d link sets, expected that of tap frame %0d alone", laser_sets, ONE_BEAT_FRAMES));
+    report_restart(1, $sformatf("sof of index 1 offered %0d cycles after tap sof %0d, behind %0d one-beat frames", ONE_BEAT_OFFSET,
+                                ONE_BEAT_FRAMES, ONE_BEAT_FRAMES));
+    check_events(ONE_BEAT_FRAMES, 0, 0, 0);
+  endtask
+
+  task automatic run_cut_chain_long();
+    bit came_unity;
+    string offsets;
+    watchdog_cycles = 1000000;
+    data_errors_by_pass = 1;
+    load_case("cut_chain_long", ONE_BEAT_FRAMES + 1);
+    write_config(0);
+    kernel_load();
+    foreach (long_chain_lengths[length]) begin
+      offsets = "";
+      for (int offset = 0; offset < LONG_CHAIN_OFFSETS; offset++) begin
+        long_chain_trial(long_chain_lengths[length], offset, came_unity);
+        if (came_unity)
+          offsets = {offsets, $sformatf(" %0d", offset)};
+      end
+      $display("cut after %0d beats: unity at offsets%s", long_chain_lengths[length], offsets == "" ? " none" : offsets);
+    end
+    laser_sets = 0;
+    one_beat_chain();
+    $display("largest latency of a beat held to the bound: %0d cycles", max_latency);
+  endtask
+
+  // REGISTERS AFTER A FABRIC RESET
+  // A frame cut short, beats dropped after a frame's end, a unity frame and a
+  // compensated one make EVENTS, EVENTS2 and STATE non-zero. Fabric resets
+  // follow with the core running and idle, and the three registers are read
+  // in turn from the first cycle after each reset ends. A fabric reset clears
+  // neither the counts nor the core's state, so every read must give the
+  // value read before the resets.
+  localparam int STATUS_CUT_BEATS = 300;
+  localparam int STATUS_LOOSE     = 3;      // beats dropped after tap frame 1
+  localparam int STATUS_ROUNDS    = 3;      // reads of each register after a reset
+  int          status_lengths [3] = '{8, 13, 20};
+  logic [31:0] status_before [3];
+
+  function automatic logic [15:0] status_address(input int which);
+    return which == 0 ? ADDR_EVENTS : which == 1 ? ADDR_EVENTS2 : ADDR_STATE;
+  endfunction
+
+  function automatic string status_name(input int which);
+    return which == 0 ? "EVENTS" : which == 1 ? "EVENTS2" : "STATE";
+  endfunction
+
+  task automatic status_trial(input int length, input real phase, input int first);
+    realtime third_edge;
+    logic [31:0] value;
+    int status;
+    int which;
+    int edge_number;
+    string what;
+    what = $sformatf("fabric reset of %0d cycles falling %0.1f ns after a fabric edge, %s read first", length, phase,
+                     status_name(first));
+    @(posedge fabric_clk);
+    #(phase);
+    fabric_rst_n = 1'b0;
+    #(length * fabric_period);
+    fabric_rst_n = 1'b1;
+    repeat (3) @(posedge fabric_clk);
+    third_edge = $realtime;
+    for (int n = 0; n < 3 * STATUS_ROUNDS; n++) begin
+      which = (first + n) % 3;
+      ahb_access(0, status_address(which), 32'h0, HSIZE_WORD, 1, value, status);
+      edge_number = 3 + int'((ahb_address_time - third_edge) / fabric_period);
+      if (n == 0 && ahb_address_time > third_edge + fabric_period + 0.001)
+        fail($sformatf("%s: the first read after the fabric reset was held off", what));
+      if (status != AHB_OKAY)
+        fail($sformatf("%s: read %0d of %s answered %0d", what, n, status_name(which), status));
+      else if (value !== status_before[which])
+        fail($sformatf("%s: %s %h in read %0d, sampled on fabric edge %0d after fabric_rst_n rose, %h before the reset",
+                       what, status_name(which), value, n, edge_number, status_before[which]));
+    end
+  endtask
+
+  task automatic run_status_fabric_reset();
+    real phases [3] = '{0.3, 1.2, 2.1};
+    int trials;
+    watchdog_cycles = 150000;
+    data_errors_by_pass = 1;
+    load_case("status_fabric_reset", 2);
+    write_config(0);
+    kernel_load();
+
+    // tap frame 0 cut short, beats after the end of tap frame 1
+    queue_tap(0, STATUS_CUT_BEATS);
+    queue_tap(1);
+    queue_loose(STATUS_LOOSE);
+    wait_tap_idle();
+    wait_field(1, "after tap frame 1");
+    queue_pass(0, 0, NONE, 0, 0);
+    queue_pass(1, 1, 1, 1, 1);
+    wait_all();
+    check_passes(2);
+    report_restart(0, "sof of index 0, whose tap frame ended incomplete");
+    report_restart(1, "sof of tap frame 1");
+    check_events(1, 1, 0, 0, STATUS_LOOSE);
+    check_field_state(1, 1, 1, "after the frames");
+    for (int which = 0; which < 3; which++)
+      reg_read(status_address(which), status_before[which]);
+    $display("before the fabric resets: EVENTS %h, EVENTS2 %h, STATE %h", status_before[0], status_before[1], status_before[2]);
+
+    // every length and phase, each register read first
+    trials = 0;
+    foreach (status_lengths[length])
+      foreach (phases[phase])
+        for (int first = 0; first < 3; first++) begin
+          status_trial(status_lengths[length], phases[phase], first);
+          trials++;
+        end
+    $display("%0d fabric resets, %0d reads", trials, 3 * STATUS_ROUNDS * trials);
+    check_events(1, 1, 0, 0, STATUS_LOOSE);
+    check_field_state(1, 1, 1, "after the fabric resets");
+  endtask
+
   // MAIN
   initial begin
     if (!$value$plusargs("period_ns=%f", core_period))
@@ -3653,6 +4019,9 @@ module capricorn_lds_ext_tb;
       "newest_complete": run_newest_complete();
       "newest_twice": run_newest_twice();
       "skip_build_start": run_skip_build_start();
+      "skip_waiting_sof": run_skip_waiting_sof();
+      "cut_chain_long": run_cut_chain_long();
+      "status_fabric_reset": run_status_fabric_reset();
       default:       fail($sformatf("no test %s", test_name));
     endcase
     core_wait(200);

@@ -8,7 +8,8 @@ EXT_LANES      ?= 2
 EXT_SEED       ?= 1
 EXT_RESTARTS   := latency_restart restart_pending restart_skip restart_superseded restart_window
 EXT_FAULTS     := commit_reset_edge state_fabric_reset skip_incomplete cut_in_flight cut_chain cut_chain_wait \
-                  newest_cut newest_complete newest_twice skip_build_start
+                  newest_cut newest_complete newest_twice skip_build_start skip_waiting_sof cut_chain_long \
+                  status_fabric_reset
 EXT_TESTS_2    := $(EXT_RESTARTS) $(EXT_FAULTS)
 EXT_TESTS_4    := restart_pending restart_skip restart_superseded $(EXT_FAULTS)
 EXT_TESTS      ?= $(EXT_TESTS_$(EXT_LANES))
