@@ -116,8 +116,9 @@ plusargs = ["+test=commit_reset_edge", "+test=state_fabric_reset", "+test=skip_i
 defines = {LDS_LANES = "4"}
 timescale = "1ns/1ps"
 
-# FAULTS OF RELEASES 1.1 AND 1.2
-# Each run of the extended bench for these faults fails on the RTL as it was released, which the patch puts back.
+# PLANTED FAULTS
+# Each run of the extended bench for these faults fails on the RTL that the patch puts back: the released part's,
+# or that of commit 76212da, from which both parts were first laid out for the next release.
 [[fault]]
 name = "commit_lost"
 patch = "tests/faults/cfg_crossing_1_2.patch"
@@ -195,3 +196,21 @@ name = "older_field_after_incomplete"
 patch = "tests/faults/decision_1_1.patch"
 command = "make ext-bench EXT_LANES=4 EXT_TESTS=restart_superseded"
 says = "ext-bench: restart_superseded failed at 4 lanes"
+
+[[fault]]
+name = "sof_waiting_for_slot"
+patch = "tests/faults/decision_76212da.patch"
+command = "make ext-bench EXT_LANES=4 EXT_TESTS=skip_waiting_sof"
+says = "ext-bench: skip_waiting_sof failed at 4 lanes"
+
+[[fault]]
+name = "third_cutting_sof"
+patch = "tests/faults/decision_76212da.patch"
+command = "make ext-bench EXT_LANES=4 EXT_TESTS=cut_chain_long"
+says = "ext-bench: cut_chain_long failed at 4 lanes"
+
+[[fault]]
+name = "status_after_fabric_reset"
+patch = "tests/faults/status_crossing_76212da.patch"
+command = "make ext-bench EXT_LANES=4 EXT_TESTS=status_fabric_reset"
+says = "ext-bench: status_fabric_reset failed at 4 lanes"
