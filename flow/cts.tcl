@@ -241,6 +241,9 @@ clock_tree_bounded $tree_skew $tree_slew -buf_list $tree_buffers -root_buf $root
     -distance_between_buffers $tree_reach
 report_cts
 
+# Copies of tree buffers that the splits below hang on their sources' input nets, by input net.
+set feed_copies {}
+
 # LEAVES ACROSS A BLOCK
 # The builder clusters registers by distance alone and does not see a hardened block between them. A level that
 # sets tree_split_blocks looks at every net of the tree whose loads lie both south and north of one of the
@@ -290,6 +293,7 @@ if {[info exists tree_split_blocks] && $tree_split_blocks && [info exists block_
             }
             $copy setLocation $copy_x $copy_y
             $copy setPlacementStatus PLACED
+            dict lappend feed_copies [[[$source findITerm A] getNet] getName] [list $copy $source]
             incr across_count
             puts [format "CTS %s: %d loads of %s %s of %s, from a copy of its driver beside it at (%.1f, %.1f)" \
                 [$copy getName] [llength $group] [$clock_net getName] $side $name \
@@ -371,6 +375,7 @@ if {[info exists tree_split_reach]} {
             }
             $copy setLocation $copy_x $copy_y
             $copy setPlacementStatus PLACED
+            dict lappend feed_copies [[[$source findITerm A] getNet] getName] [list $copy $source]
             incr split_count
             puts [format "CTS %s: %d far loads of %s on its %s side, from a copy of its driver at (%.1f, %.1f)" \
                 [$copy getName] [llength $group] [$clock_net getName] $side [expr {$copy_x / double($dbu)}] \
@@ -379,6 +384,77 @@ if {[info exists tree_split_reach]} {
     }
     if {$split_count} { detailed_placement }
     puts "CTS $split_count long inner nets of the tree split"
+}
+
+# FEEDS OF THE COPIES
+# Every copy is one more load on its source's input net, and a copy halfway to its loads also draws that net
+# out, so the copies of several buffers below one large clock gate can slow the gate's root net well past the
+# split's own limit. Where a feed's loads exceed tree_split_slew, its copies are moved beside their sources, each resized to the smallest
+# tree buffer, up to its source's, that keeps its own loads within tree_split_slew. The arrangement with the
+# lower worst slew over the feed and the copies' nets is kept.
+proc worst_load_slew {nets} {
+    set slew 0.0
+    foreach net $nets {
+        foreach iterm [$net getITerms] {
+            if {![$iterm isInputSignal]} continue
+            set pin [sta::find_pin "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+            set slew [expr {max($slew, [get_property $pin slew_max])}]
+        }
+    }
+    return $slew
+}
+
+proc place_copies {copies} {
+    foreach entry $copies {
+        lassign $entry copy master location
+        $copy swapMaster [[ord::get_db] findMaster $master]
+        $copy setLocation {*}$location
+        $copy setPlacementStatus PLACED
+    }
+    detailed_placement
+    estimate_parasitics -placement
+}
+
+if {[llength $feed_copies] && [info exists tree_split_slew]} {
+    estimate_parasitics -placement
+    dict for {feed_name pairs} $feed_copies {
+        set feed [$block findNet $feed_name]
+        set pairs [lmap pair $pairs { if {[[[[lindex $pair 0] findITerm A] getNet] getName] eq $feed_name} { set pair } else continue }]
+        set feed_slew [worst_load_slew [list $feed]]
+        if {$feed_slew <= $tree_split_slew} continue
+        set nets [concat [list $feed] [lmap pair $pairs { [[lindex $pair 0] findITerm Y] getNet }]]
+        set placed [lmap pair $pairs { set copy [lindex $pair 0] ; list $copy [[$copy getMaster] getName] [$copy getLocation] }]
+        set placed_slew [worst_load_slew $nets]
+
+        place_copies [lmap pair $pairs { lassign $pair copy source ; list $copy [[$copy getMaster] getName] [$source getLocation] }]
+        foreach pair $pairs {
+            lassign $pair copy source
+            set sizes [lrange $tree_buffers 0 [lsearch $tree_buffers [[$source getMaster] getName]]]
+            if {![llength $sizes]} { set sizes [list [[$source getMaster] getName]] }
+            foreach master $sizes {
+                $copy swapMaster [[ord::get_db] findMaster $master]
+                estimate_parasitics -placement
+                if {[worst_load_slew [list [[$copy findITerm Y] getNet]]] <= $tree_split_slew} break
+            }
+        }
+        detailed_placement
+        estimate_parasitics -placement
+        set beside_feed [worst_load_slew [list $feed]]
+        set beside_slew [worst_load_slew $nets]
+        set kept beside
+        if {$beside_slew > $placed_slew} {
+            place_copies $placed
+            set kept "as placed"
+        }
+        puts [format "CTS %s: %d copies, feed %.1f ps (%.1f ps with the copies' nets), beside their sources %.1f ps (%.1f ps), %s kept" \
+            $feed_name [llength $pairs] $feed_slew $placed_slew $beside_feed $beside_slew $kept]
+        foreach pair $pairs {
+            set copy [lindex $pair 0]
+            lassign [$copy getLocation] x y
+            puts [format "CTS   %s %s at (%.1f, %.1f)" [$copy getName] [[$copy getMaster] getName] \
+                [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]]
+        }
+    }
 }
 
 # FABRIC BALANCE
