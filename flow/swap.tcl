@@ -10,7 +10,9 @@ source flow/settings/place.tcl
 # the late paths to another threshold flavor, and nothing else. A cell's flavors share its footprint, pins and
 # obstructions, and differ only in the implant layers, so no wire changes. The stage fails if an instance was
 # added, removed, moved or changed other than in flavor, or if any mode misses hold at either corner afterwards.
-set margin 10.0                 ;# ps, 1.4% of the core period
+# The flat timing of both levels counts the port budgets from the mean arrival over the registers of both, about
+# 13 ps later at the slow corner than over the top's own, so an input path keeps 15 ps here to meet there too.
+set margin 15.0                 ;# ps, 2.1% of the core period
 
 # PARASITICS
 # OpenROAD's extraction of the routed DEF, as in the final stage; the swaps change no wire, so it serves after
