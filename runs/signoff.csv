@@ -7,20 +7,20 @@ capricorn_lds,bench_pixels_per_kcycle,2000
 capricorn_lds,bench_solve_cycles,49178
 capricorn_lds,bench_solve_end_ns,62345
 capricorn_lds,bench_solve_start_ns,27231
-capricorn_lds,cell_area_um2,20853.1
+capricorn_lds,cell_area_um2,20869.4
 capricorn_lds,core_area_um2,61344.5
 capricorn_lds,die_area_um2,63534.5
 capricorn_lds,die_aspect,1.4
-capricorn_lds,excepted_endpoints,57876
+capricorn_lds,excepted_endpoints,57884
 capricorn_lds,exceptions,19
-capricorn_lds,hold_slack_ns,0.006229
+capricorn_lds,hold_slack_ns,0.0045
 capricorn_lds,max_delays_ns,0.714
 capricorn_lds,period_ns,0.714
-capricorn_lds,power_mw,116.34
-capricorn_lds,setup_slack_ns,0.017485
-capricorn_lds,synth_cells,113298
-capricorn_lds,timed_endpoints,147946
-capricorn_lds,wire_length_um,1.03629e+06
+capricorn_lds,power_mw,116.029
+capricorn_lds,setup_slack_ns,0.014033
+capricorn_lds,synth_cells,113850
+capricorn_lds,timed_endpoints,147966
+capricorn_lds,wire_length_um,1.04274e+06
 capricorn_lds_240,bench_cycles,137746
 capricorn_lds_240,bench_pass_end_ns,86376
 capricorn_lds_240,bench_pass_start_ns,64441
@@ -29,20 +29,20 @@ capricorn_lds_240,bench_pixels_per_kcycle,4000
 capricorn_lds_240,bench_solve_cycles,49180
 capricorn_lds_240,bench_solve_end_ns,62347
 capricorn_lds_240,bench_solve_start_ns,27231
-capricorn_lds_240,cell_area_um2,16313.8
+capricorn_lds_240,cell_area_um2,16251.7
 capricorn_lds_240,core_area_um2,66654.4
 capricorn_lds_240,die_area_um2,68936.3
 capricorn_lds_240,die_aspect,1.39951
-capricorn_lds_240,excepted_endpoints,44236
+capricorn_lds_240,excepted_endpoints,44216
 capricorn_lds_240,exceptions,19
-capricorn_lds_240,hold_slack_ns,0.009114
+capricorn_lds_240,hold_slack_ns,0.009438
 capricorn_lds_240,max_delays_ns,0.714
 capricorn_lds_240,period_ns,0.714
-capricorn_lds_240,power_mw,119.926
-capricorn_lds_240,setup_slack_ns,0.00732
-capricorn_lds_240,synth_cells,88848
-capricorn_lds_240,timed_endpoints,115804
-capricorn_lds_240,wire_length_um,939579
+capricorn_lds_240,power_mw,119.715
+capricorn_lds_240,setup_slack_ns,0.007452
+capricorn_lds_240,synth_cells,88999
+capricorn_lds_240,timed_endpoints,115754
+capricorn_lds_240,wire_length_um,926581
 capricorn_lds_eco,bench_cycles,151986
 capricorn_lds_eco,bench_pass_end_ns,108308
 capricorn_lds_eco,bench_pass_start_ns,64440
