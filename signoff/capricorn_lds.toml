@@ -32,7 +32,8 @@ plusargs = ["+test=latency_restart", "+test=restart_pending", "+test=restart_ski
             "+test=restart_window", "+test=commit_reset_edge", "+test=state_fabric_reset",
             "+test=skip_incomplete", "+test=cut_in_flight", "+test=cut_chain", "+test=cut_chain_wait",
             "+test=newest_cut", "+test=newest_complete", "+test=newest_twice", "+test=skip_build_start",
-            "+test=skip_waiting_sof", "+test=cut_chain_long", "+test=status_fabric_reset"]
+            "+test=skip_waiting_sof", "+test=cut_chain_long", "+test=status_fabric_reset",
+            "+test=cut_in_flight_history"]
 timescale = "1ns/1ps"
 
 # PLANTED FAULTS

@@ -3871,6 +3871,120 @@ module capricorn_lds_ext_tb;
     $display("largest latency of a beat held to the bound: %0d cycles", max_latency);
   endtask
 
+  // IN-FLIGHT CUTS AFTER EARLIER TAP FRAMES
+  // The trials of test=cut_in_flight after 0 to 7 earlier tap frames since
+  // the core reset, each a sof of index 2 and one more beat, cut by the next
+  // sof. The earlier sofs and tap sof 0 come HISTORY_GAP cycles apart, and
+  // tap sof 1 HISTORY_GAP cycles later than right behind the last beat of
+  // tap frame 0. By then the statistics of the frame before are written, so
+  // each tap sof is taken at once. Tap sof 1 is the 2nd to 9th sof since the
+  // reset, and the rule of the pixel sof must not depend on that. Tap frame 0
+  // is cut after 2 beats, with the pixel sof of index 1 first offered from 1
+  // cycle before to 3 cycles after the transfer of tap sof 1, and after 702
+  // beats (line 5 of subframe 1), with the pixel sof offered on either side
+  // of SOF_WAIT_FROM. Before SOF_WAIT_FROM the pixel frame must pass at
+  // unity, and from then on wait for the field of tap frame 1 and come out
+  // compensated with it. A unity trial ends with its pass, and the next
+  // trial's reset ends the solve of tap frame 1.
+  localparam int HISTORY_FRAMES = 8;       // earlier tap frames, 0 to 7
+  localparam int HISTORY_GAP    = 64;      // a cutting sof waits at most 46 cycles inside
+  localparam int HISTORY_INDEX  = 2;
+
+  task automatic queue_history_frame(input longint delay);
+    tap_job_t job;
+    job.position = NONE;
+    job.index = HISTORY_INDEX;
+    job.width = cfg_words[0][0];
+    job.height = cfg_words[0][1];
+    job.beats = 2;
+    job.pattern = 0;
+    job.complete = 0;
+    job.loose = 0;
+    job.start_cycle = core_cycle + delay;
+    tap_queue.push_back(job);
+  endtask
+
+  task automatic history_trial(input int history, input int beats, input int offset, output bit came_unity);
+    int pass;
+    bit unity;
+    longint first;
+    longint probe;
+    string what;
+    string seen;
+    pulse_core_reset();
+    fabric_wait(STATE_AGE + 4);
+    clear_records();
+    unity = offset < SOF_WAIT_FROM;
+    pass = unity ? 1 : 0;
+    if (unity)
+      other_outcome(pass, 0, "compensated with the field of tap frame 1");
+    what = $sformatf("%0d earlier tap frames, tap frame 0 cut after %0d beats", history, beats);
+    core_wait(2);
+
+    // earlier frames, then the cut
+    for (int n = 0; n < history; n++)
+      queue_history_frame(4 + longint'(n) * HISTORY_GAP);
+    first = 4 + longint'(history) * HISTORY_GAP;
+    probe = first + longint'(beats) + HISTORY_GAP;
+    queue_tap(0, beats, first);
+    queue_tap(1, -1, probe);
+    queue_pass(pass, 1, unity ? NONE : 1, 1, 1, probe + longint'(offset));
+    wait_taken(pass, 1, $sformatf("offered %0d cycles after the sof of tap frame 1, %s", offset, what));
+    if (unity)
+      wait_pass_out(pass);
+    else
+      wait_all();
+    seen = outcome(pass);
+    came_unity = seen == "unity";
+    $display("%s, pixel sof offered %0d cycles after tap sof 1: taken %0d cycles after its offer, %s", what,
+             pass_offer_cycle[pass] - tap_sof_cycle[1], pass_sof_cycle[pass] - pass_offer_cycle[pass], seen);
+
+    // the trial as meant
+    if (tap_sof_cycle[0] != tap_offer_cycle[0] || tap_sof_cycle[1] != tap_offer_cycle[1])
+      fail($sformatf("%s: tap sofs 0 and 1 taken %0d and %0d cycles after their offers, the run means both at once", what,
+                     tap_sof_cycle[0] - tap_offer_cycle[0], tap_sof_cycle[1] - tap_offer_cycle[1]));
+    if (tap_offer_cycle[1] - tap_offer_cycle[0] != probe - first)
+      fail($sformatf("%s: tap sof 1 offered %0d cycles after tap sof 0, the run means %0d", what,
+                     tap_offer_cycle[1] - tap_offer_cycle[0], probe - first));
+    if (pass_offer_cycle[pass] - tap_sof_cycle[1] != longint'(offset))
+      fail($sformatf("%s: pixel sof offered %0d cycles after tap sof 1, the run means %0d", what,
+                     pass_offer_cycle[pass] - tap_sof_cycle[1], offset));
+
+    if (seen != (unity ? "unity" : "compensated"))
+      fail($sformatf("%s: pixel sof 1 offered %0d cycles after tap sof 1 came out %s, the interface gives %s (%0d of %0d beats differ from the model)",
+                     what, offset, seen, unity ? "unity" : "a wait for that tap frame's field", pass_data_errors[pass],
+                     pass_out_beats[pass]));
+    if (!unity && !laser_done[1])
+      fail($sformatf("%s: no link set of tap frame 1", what));
+    check_events(history + 1, unity ? 1 : 0, 0, 0);
+  endtask
+
+  task automatic history_sweep(input int history, input int beats, input int first_offset, input int last_offset);
+    bit came_unity;
+    string offsets;
+    offsets = "";
+    for (int offset = first_offset; offset <= last_offset; offset++) begin
+      history_trial(history, beats, offset, came_unity);
+      if (came_unity)
+        offsets = {offsets, $sformatf(" %0d", offset)};
+    end
+    $display("%0d earlier tap frames, cut after %0d beats: unity at offsets%s", history, beats,
+             offsets == "" ? " none" : offsets);
+  endtask
+
+  task automatic run_cut_in_flight_history();
+    watchdog_cycles = 2500000;
+    data_errors_by_pass = 1;
+    load_case("cut_in_flight", 2);
+    write_config(0);
+    kernel_load();
+    for (int history = 0; history < HISTORY_FRAMES; history++) begin
+      history_sweep(history, 2, -1, 3);
+      history_sweep(history, 702, SOF_WAIT_FROM - 1, SOF_WAIT_FROM);
+    end
+    $display("largest latency of a beat held to the bound: %0d cycles", max_latency);
+  endtask
+
   // REGISTERS AFTER A FABRIC RESET
   // A frame cut short, beats dropped after a frame's end, a unity frame and a
   // compensated one make EVENTS, EVENTS2 and STATE non-zero. Fabric resets
@@ -4021,6 +4135,7 @@ module capricorn_lds_ext_tb;
       "skip_build_start": run_skip_build_start();
       "skip_waiting_sof": run_skip_waiting_sof();
       "cut_chain_long": run_cut_chain_long();
+      "cut_in_flight_history": run_cut_in_flight_history();
       "status_fabric_reset": run_status_fabric_reset();
       default:       fail($sformatf("no test %s", test_name));
     endcase

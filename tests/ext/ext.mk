@@ -1,6 +1,6 @@
 # EXTENDED BENCH
 # The runs of tb/capricorn_lds_ext_tb.sv on rtl/ in the four-state simulator, at either lane count. Sign-off runs
-# the same runs in Verilator as the extra bench of each part's configuration.
+# the same runs in Verilator as the extra bench of each part's configuration, the grade's without EXT_HISTORY.
 .PHONY: ext-bench
 
 EXT_BENCH_DIR  ?= build/ext_bench
@@ -10,8 +10,9 @@ EXT_RESTARTS   := latency_restart restart_pending restart_skip restart_supersede
 EXT_FAULTS     := commit_reset_edge state_fabric_reset skip_incomplete cut_in_flight cut_chain cut_chain_wait \
                   newest_cut newest_complete newest_twice skip_build_start skip_waiting_sof cut_chain_long \
                   status_fabric_reset
-EXT_TESTS_2    := $(EXT_RESTARTS) $(EXT_FAULTS)
-EXT_TESTS_4    := restart_pending restart_skip restart_superseded $(EXT_FAULTS)
+EXT_HISTORY    := cut_in_flight_history
+EXT_TESTS_2    := $(EXT_RESTARTS) $(EXT_FAULTS) $(EXT_HISTORY)
+EXT_TESTS_4    := restart_pending restart_skip restart_superseded $(EXT_FAULTS) $(EXT_HISTORY)
 EXT_TESTS      ?= $(EXT_TESTS_$(EXT_LANES))
 EXT_RUN_DIR     = $(EXT_BENCH_DIR)/lanes$(EXT_LANES)
 EXT_BENCH_CELLS = $(VERIFY_DIR)/cells/asap7sc7p5t_SEQ_RVT_TT_220101_L.v $(VERIFY_DIR)/cells/asap7sc7p5t_AO_RVT_TT_201020_L.v
