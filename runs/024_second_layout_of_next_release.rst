@@ -50,8 +50,9 @@ run                       on the RTL of 76212da (both lane counts)    mended RTL
 ========================  ==========================================  ==============
 
 Every other run of the extended bench passes at both lane counts on the
-mended RTL, and `make bench` (the released bench and the extended bench's runs
-in Verilator) passed 15 of 15 items. The patches of the released RTL that
+mended RTL, and `make bench` (the released bench's runs in Verilator; the
+extended bench runs in Verilator only in sign-off's coverage and mutation
+checks) passed 15 of 15 items. The patches of the released RTL that
 sign-off plants (decision_1_1, decision_1_2 and cfg_crossing_1_2) were made
 again against the mended RTL, each putting back exactly the released files;
 on decision_1_1 at four lanes `skip_incomplete` and `restart_pending` still
