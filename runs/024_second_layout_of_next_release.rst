@@ -180,10 +180,13 @@ of a whole run, so neither part is signed off by these runs.
 
 The 120 Hz part's mutation check caught 25 of 30 against the 26 that it needs.
 The new draw holds one mutant of the new RTL, survivor 24, which inverts bit 1
-of the reset value of `u_stats.sof_age`; every push sets the entry's age to 0
-before the entry counts, so no run at the ports can show it, and sign-off's
-proof did not decide it. The other four survivors are those of earlier draws.
-The miss stands in signoff/pending. The grade's top caught 26 of 30 and 19 of
+of a constant written into `u_stats.sof_age`, and sign-off's proof did not
+decide it. It was read here as the reset value, which no run at the ports can
+show, and the miss was listed in signoff/pending. It is in fact the push's
+write of entry 5, which brings a sof in that entry into flight two cycles
+early at two lanes; a later run of the extended bench catches it (run record
+"Sign-off of the second layout"). The other four survivors are those of
+earlier draws. The grade's top caught 26 of 30 and 19 of
 20 in control.
 
 ==============================  ===========  ===========  ===========  ===========
