@@ -71,6 +71,11 @@ run  what                            stage reached  WNS (ps)     TNS (ns)  hold 
      both FAIL (faults not run,
      disk full; 120 Hz mutants
      83.3%)
+025  sign-off of the second          GDS, sign-off  +14.0 (SO)   0.0       +4.5 (SO)     0         0 router,  40,015
+     layout: 120 Hz part at                         +7.5 (SO)    0.0       +9.4 (SO)               0 deck
+     8eea486, PASS; grade at
+     e2d9673, OPEN (drop,
+     'tool:')
 ===  ==============================  =============  ===========  ========  ============  ========  =========  ==========
 
 WNS and hold are the flow's own, extracted after detailed routing, except
@@ -88,11 +93,11 @@ part unchanged by the grade", "First placement of the 240 Hz grade", "First
 full pass of the 240 Hz grade", "RTL freeze of the 240 Hz grade", "Clean
 build of the 240 Hz grade", "Closure of the 240 Hz grade", "Release 1.1",
 "Causes of the coverage differences", "Release 1.2", "Faults of releases 1.1
-and 1.2", "Sign-off of the next release" and "Second layout of the next
-release".
+and 1.2", "Sign-off of the next release", "Second layout of the next release" and
+"Sign-off of the second layout".
 Rows 012 to 019 are the 240 Hz grade's, with the
 figures of each level marked; the areas of row 012 are synthesis's. Rows 022
-to 024 give the 120 Hz part on their first line and the grade's top on their
+to 025 give the 120 Hz part on their first line and the grade's top on their
 second, whose area was not taken.
 
 signoff.csv holds the main figures of the whole sign-off run, for the record
